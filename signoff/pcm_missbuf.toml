@@ -1,0 +1,41 @@
+include = "signoff/pcm_missbuf.limits.toml"
+design = "designs/pcm_missbuf.json"
+
+[files]
+synth = "build/pcm_missbuf/synth/pcm_missbuf.v"
+def = "build/pcm_missbuf/final/pcm_missbuf.def"
+gds = "build/pcm_missbuf/final/pcm_missbuf.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pcm_missbuf_func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/pcm_missbuf_scan_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after synthesis"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["models/fakeram7_256x34.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "pcm_thermal_sensor"
+model = ["tb/sensor_stimulus_pkg.sv", "models/pcm_thermal_sensor.sv"]
