@@ -1,0 +1,21 @@
+# Tag slice settings
+
+# Floorplan
+set utilization 0.53
+set die_height $slice_height
+set core_margin 1.08
+set max_layer M6
+set supply_pin_layer M6
+set pin_edge north
+set pin_layers {M5}
+
+# Tag SRAMs and PLRU file
+set macro_halo 2.0
+set pin_channel 10.8
+set macro_orientations {fakeram_256x64 {MY R0} fakeregfile_64x64 {MY}}
+
+# Scan
+set scan_domains [list clk [package_value SLICE_SCAN_CHAINS]]
+
+# Placement
+set placement_density 0.62

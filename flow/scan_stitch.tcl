@@ -1,0 +1,200 @@
+# Scan chain stitching by location
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Group the scan flops by clock domain
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    set clocks [get_property [sta::db_to_sta_pin [$inst findITerm CLK]] clocks]
+    if {[llength $clocks] != 1} {
+      puts "FAIL scan: [$inst getName] is reached by [llength $clocks] clocks"
+      exit 1
+    }
+    set domain [get_name [lindex $clocks 0]]
+    lassign [$inst getLocation] x y
+    dict lappend scan_flops $domain [list $inst [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+}
+
+# Order a group of flops as a U from the pin edge and back, in bands of
+# 1 um that alternate in direction, so that each chain starts and ends
+# near its ports
+proc order_from_edge {flops edge} {
+  set flops [lsort -real -index 1 $flops]
+  set half [expr {[llength $flops] / 2}]
+  set order {}
+  foreach part [list [lrange $flops 0 [expr {$half - 1}]] [lrange $flops $half end]] leg {out back} {
+    set bands {}
+    foreach flop $part {
+      set y [lindex $flop 2]
+      dict lappend bands [expr {int(floor($y))}] $flop
+    }
+    set band_keys [lsort -integer [dict keys $bands]]
+    if {($edge eq "north") == ($leg eq "out")} {
+      set band_keys [lreverse $band_keys]
+    }
+    set direction increasing
+    foreach key $band_keys {
+      lappend order {*}[lsort -real -$direction -index 1 [dict get $bands $key]]
+      set direction [expr {$direction eq "increasing" ? "decreasing" : "increasing"}]
+    }
+  }
+  return $order
+}
+
+proc is_sync_first_stage {inst} {
+  global sync_first_stages
+  if {![info exists sync_first_stages]} { return 0 }
+  foreach pattern $sync_first_stages {
+    if {[string match $pattern [$inst getName]]} { return 1 }
+  }
+  return 0
+}
+
+# Remove a net that drives nothing, with the buffers and tie cells that
+# drove only it, as the constant that held a scan output before stitching
+proc remove_dead_cone {net} {
+  if {[llength [$net getBTerms]] > 0} { return }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT"} { return }
+    lappend drivers [$iterm getInst]
+  }
+  set inputs {}
+  foreach inst $drivers {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential]} { return }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+  }
+  foreach inst $drivers { odb::dbInst_destroy $inst }
+  odb::dbNet_destroy $net
+  foreach input [lsort -unique $inputs] { remove_dead_cone $input }
+}
+
+# Stitch each domain's chains, west to east, onto its own ports
+set port_index [expr {[info exists scan_port_offset] ? $scan_port_offset : 0}]
+set chain_report {}
+foreach {domain chains} $scan_domains {
+  if {![dict exists $scan_flops $domain]} {
+    puts "FAIL scan: no scan flop is clocked by $domain"
+    exit 1
+  }
+  set flops [lsort -real -index 1 [dict get $scan_flops $domain]]
+  set count [llength $flops]
+  if {$count > $chains * $scan_chain_limit} {
+    puts "FAIL scan: $count flops of $domain need more than $chains chains of $scan_chain_limit"
+    exit 1
+  }
+  set start 0
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set length [expr {$count / $chains + ($chain < $count % $chains ? 1 : 0)}]
+    set order [order_from_edge [lrange $flops $start [expr {$start + $length - 1}]] $pin_edge]
+    incr start $length
+
+    # Keep a synchronizer's first stage off the end of the chain
+    set last [expr {[llength $order] - 1}]
+    for {set index $last} {$index >= 0} {incr index -1} {
+      if {![is_sync_first_stage [lindex $order $index 0]]} { break }
+    }
+    if {$index < 0} {
+      puts "FAIL scan: chain $port_index holds only synchronizer first stages"
+      exit 1
+    }
+    set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+
+    # Wire scan_in to the first flop, each flop to the next, the last to scan_out
+    set previous [[$block findBTerm "scan_in\[$port_index\]"] getNet]
+    foreach flop $order {
+      set inst [lindex $flop 0]
+      [$inst findITerm SI] connect $previous
+      set output [$inst findITerm QN]
+      set previous [$output getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block scan_chain_[$inst getName]]
+        $output connect $previous
+      }
+    }
+    set scan_out [$block findBTerm "scan_out\[$port_index\]"]
+    set old_net [$scan_out getNet]
+    $scan_out disconnect
+    $scan_out connect $previous
+
+    remove_dead_cone $old_net
+    lappend chain_report [list $port_index $domain [llength $order]]
+    incr port_index
+  }
+}
+
+# Report the chains and their balance
+foreach {domain chains} $scan_domains {
+  set lengths {}
+  foreach entry $chain_report {
+    if {[lindex $entry 1] eq $domain} { lappend lengths [lindex $entry 2] }
+  }
+  set longest [tcl::mathfunc::max {*}$lengths]
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  puts "scan: $domain chains of $shortest to $longest flops"
+  if {$longest > $scan_chain_limit || $longest - $shortest > $scan_balance * $longest} {
+    puts "FAIL scan: $domain chains break the length or balance limit"
+    exit 1
+  }
+}
+
+# Buffer scan_en as a tree. Each level splits its loads by location in
+# halves until a group fits one buffer, and puts the buffer at its centre.
+proc split_by_location {loads fanout} {
+  if {[llength $loads] <= $fanout} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$span_x >= $span_y ? 1 : 2}]
+  set sorted [lsort -real -index $axis $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $fanout] \
+    [split_by_location [lrange $sorted $half end] $fanout]]
+}
+
+set scan_enable [$block findNet scan_en]
+set loads {}
+foreach iterm [$scan_enable getITerms] {
+  set box [[$iterm getInst] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  lappend loads [list $iterm $x $y]
+}
+set buffer_master [[ord::get_db] findMaster $scan_buffer]
+set tree_level 0
+set buffers 0
+while {[llength $loads] > $scan_enable_fanout} {
+  set next_loads {}
+  foreach group [split_by_location $loads $scan_enable_fanout] {
+    set name scan_enable_buffer_${tree_level}_[llength $next_loads]
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set net [odb::dbNet_create $block scan_enable_${tree_level}_[llength $next_loads]]
+    set x [expr ([join [lmap load $group {lindex $load 1}] +]) / [llength $group]]
+    set y [expr ([join [lmap load $group {lindex $load 2}] +]) / [llength $group]]
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm Y] connect $net
+    foreach load $group {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$buffer findITerm A] connect $scan_enable
+    lappend next_loads [list [$buffer findITerm A] $x $y]
+    incr buffers
+  }
+  set loads $next_loads
+  incr tree_level
+}
+puts "scan: scan_en drives [llength $loads] loads through $buffers buffers in $tree_level levels"

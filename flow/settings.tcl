@@ -1,0 +1,84 @@
+# Flow settings shared by every level
+
+set level $::env(LEVEL)
+set layout_dir build/$level/layout
+set netlist build/$level/synth/$level.v
+set sdc_file build/$level/synth/$level.sdc
+if {[info exists ::env(NETLIST)]} { set netlist $::env(NETLIST) }
+if {[info exists ::env(SDC)]} { set sdc_file $::env(SDC) }
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set tap_master TAPCELL_ASAP7_75t_R
+set flavors {R L SL}
+set flavor_names {R RVT L LVT SL SLVT}
+
+# Libraries at the slow corner
+set corner SS
+set cell_libs {}
+foreach {flavor vt} $flavor_names {
+  foreach group {AO INVBUF OA SIMPLE} {
+    lappend cell_libs {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]
+  }
+  lappend cell_libs $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+}
+
+# Memories and black boxes
+set kit_macros {fakeram_256x64 fakeram_256x128 fakeram7_256x34 fakeregfile_64x64}
+set sensor_lef views/sensor/pcm_thermal_sensor.lef
+set sensor_lib views/sensor/pcm_thermal_sensor_${corner}.lib
+
+# Cells that the repairs must not use
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
+
+# Scan cells
+set scan_buffer BUFx4_ASAP7_75t_R
+set scan_inverter INVx1_ASAP7_75t_R
+set scan_enable_fanout 24
+set scan_chain_limit 800
+set scan_balance 0.10
+
+# Taps, closer than the 30 um that the kit allows
+set tap_distance 20.0
+
+# Placement grid of a partition in the top, so that its rows and its M3
+# and M5 tracks stay on the top's grid in both row orientations
+set block_grid_x 0.432
+set block_grid_y 1.080
+
+# Die plan shared by the levels. Both rows hold partitions of the slice's
+# height around the spine, the die is twice as wide as it is tall, the
+# sensor stands a third of the width from the east edge, and the miss
+# buffer fills the north-east corner east of the sensor's ring.
+set slice_height 108.0
+set spine_height 70.0
+set west_strip 25.0
+set east_strip 20.0
+set sensor_size 30.0
+set sensor_ring 10.0
+set top_margin 2.16
+set top_height [expr {2 * ($slice_height + $top_margin) + $spine_height}]
+set top_width [expr {2 * $top_height}]
+set sensor_x [expr {$top_width - $top_width / 3.0}]
+set sensor_y [expr {$top_height / 2.0}]
+set missbuf_x [expr {$sensor_x + $sensor_size / 2 + $sensor_ring}]
+set missbuf_width [expr {$top_width - $top_margin - $east_strip - $missbuf_x}]
+
+# Read a parameter of the design's package
+proc package_value {name} {
+  set file [open rtl/pcm_pkg.sv]
+  set text [read $file]
+  close $file
+  if {![regexp "localparam int $name = (\[^;\]+);" $text -> value]} {
+    error "pcm_pkg has no parameter $name"
+  }
+  return [expr $value]
+}
+
+# Level settings
+source flow/$level.tcl
