@@ -1,0 +1,92 @@
+# Layout rules (laypnr)
+#
+# Each stage keeps a sha256 list of its inputs, the previous stage's list
+# among them, and runs again only when that list changes, whatever the
+# files' dates. A stage writes build/LEVEL/layout/STAGE.odb, .def and .log.
+
+LAYOUT_LEVELS := pcm_slice pcm_missbuf pcm_top
+LAYOUT_PARTITIONS := pcm_slice pcm_missbuf
+LAYOUT_THREADS ?= 6
+LAYOUT_BUILD := build
+LAYOUT_ROUTER = laypnr -threads $(LAYOUT_THREADS) -no_splash -exit
+LAYOUT_CHECKER = openroad -no_splash -threads $(LAYOUT_THREADS) -exit
+
+# Scripts read by every stage, then each stage's own
+LAYOUT_COMMON := flow/settings.tcl flow/load.tcl flow/constraints.tcl
+LAYOUT_SENSOR := views/sensor/make_views.py views/sensor/pcm_thermal_sensor.lef \
+  views/sensor/pcm_thermal_sensor_SS.lib
+LAYOUT_floorplan := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_cells.tcl \
+  flow/check_macros.tcl flow/keep_outs.tcl flow/top_macros.tcl flow/top_pins.tcl $(LAYOUT_SENSOR)
+LAYOUT_scan := flow/scan_replace.tcl flow/scan_cells.tcl
+LAYOUT_power := flow/power.tcl flow/top_power.tcl
+LAYOUT_global_place := flow/global_place.tcl flow/scan_stitch.tcl
+LAYOUT_detail_place := flow/detail_place.tcl
+LAYOUT_abstract := flow/abstract.tcl
+
+# Stage order and the script that runs each stage
+LAYOUT_STAGES := floorplan scan power global_place detail_place abstract
+LAYOUT_SCRIPT_floorplan := floorplan
+LAYOUT_SCRIPT_scan := scan_replace
+LAYOUT_SCRIPT_power := power
+LAYOUT_SCRIPT_global_place := global_place
+LAYOUT_SCRIPT_detail_place := detail_place
+LAYOUT_SCRIPT_abstract := abstract
+LAYOUT_PREVIOUS_scan := floorplan
+LAYOUT_PREVIOUS_power := scan
+LAYOUT_PREVIOUS_global_place := power
+LAYOUT_PREVIOUS_detail_place := global_place
+LAYOUT_PREVIOUS_abstract := detail_place
+
+.PHONY: layout-force
+layout-force:
+
+# Rules of one stage of one level
+define layout_stage
+$(LAYOUT_BUILD)/$(1)/layout/$(2).sha256: layout-force $(if $(LAYOUT_PREVIOUS_$(2)),$(LAYOUT_BUILD)/$(1)/layout/$(LAYOUT_PREVIOUS_$(2)).sha256,$(LAYOUT_FIRST_$(1)))
+	@mkdir -p $$(@D)
+	@{ sha256sum $(LAYOUT_COMMON) flow/$(1).tcl rtl/pcm_pkg.sv $(LAYOUT_$(2)) \
+	     $(if $(LAYOUT_PREVIOUS_$(2)),$(LAYOUT_BUILD)/$(1)/layout/$(LAYOUT_PREVIOUS_$(2)).sha256,$(LAYOUT_INPUTS_$(1))); \
+	   laypnr --version; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "layout: inputs of $(1) $(2) changed"; fi
+
+$(LAYOUT_BUILD)/$(1)/layout/$(2).odb: $(LAYOUT_BUILD)/$(1)/layout/$(2).sha256 \
+    $(if $(LAYOUT_PREVIOUS_$(2)),| $(LAYOUT_BUILD)/$(1)/layout/$(LAYOUT_PREVIOUS_$(2)).odb)
+	@echo "layout: $(1) $(2)"
+	@rm -f $$@
+	@LEVEL=$(1) $(LAYOUT_ROUTER) flow/$(LAYOUT_SCRIPT_$(2)).tcl > $$(@D)/$(2).log 2>&1 \
+	  || { grep -E 'FAIL|ERROR|Error' $$(@D)/$(2).log | tail -20; rm -f $$@; exit 1; }
+	@grep -E '^(floorplan|scan|power|macros|constraints|placement|worst slack|tns)' $$(@D)/$(2).log || true
+endef
+
+# Inputs of a level's first stage: its netlist and SDC, and for the top the
+# partitions' views
+LAYOUT_INPUTS_pcm_slice := $(LAYOUT_BUILD)/pcm_slice/synth/pcm_slice.v $(LAYOUT_BUILD)/pcm_slice/synth/pcm_slice.sdc
+LAYOUT_INPUTS_pcm_missbuf := $(LAYOUT_BUILD)/pcm_missbuf/synth/pcm_missbuf.v $(LAYOUT_BUILD)/pcm_missbuf/synth/pcm_missbuf.sdc
+LAYOUT_INPUTS_pcm_top := $(LAYOUT_BUILD)/pcm_top/synth/pcm_top.v $(LAYOUT_BUILD)/pcm_top/synth/pcm_top.sdc \
+  $(foreach block,$(LAYOUT_PARTITIONS),$(LAYOUT_BUILD)/$(block)/layout/abstract.sha256)
+LAYOUT_FIRST_pcm_slice := $(LAYOUT_BUILD)/pcm_slice/synth/pcm_slice.v
+LAYOUT_FIRST_pcm_missbuf := $(LAYOUT_BUILD)/pcm_missbuf/synth/pcm_missbuf.v
+LAYOUT_FIRST_pcm_top := $(LAYOUT_BUILD)/pcm_top/synth/pcm_top.v \
+  $(foreach block,$(LAYOUT_PARTITIONS),$(LAYOUT_BUILD)/$(block)/layout/abstract.odb)
+
+$(foreach level,$(LAYOUT_PARTITIONS),$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(level),$(stage)))))
+$(foreach stage,$(filter-out abstract,$(LAYOUT_STAGES)),$(eval $(call layout_stage,pcm_top,$(stage))))
+
+# Targets by level
+define layout_level
+.PHONY: floorplan-$(1) global-place-$(1) place-$(1) check-floorplan-$(1)
+floorplan-$(1): $(LAYOUT_BUILD)/$(1)/layout/floorplan.odb
+global-place-$(1): $(LAYOUT_BUILD)/$(1)/layout/global_place.odb
+place-$(1): $(LAYOUT_BUILD)/$(1)/layout/detail_place.odb $(if $(filter $(1),$(LAYOUT_PARTITIONS)),$(LAYOUT_BUILD)/$(1)/layout/abstract.odb)
+
+# Hold the design to the floorplan and scan targets, at the start of
+# placement and placed (CHECK_DEF names another placed DEF, such as the
+# global placement's)
+check-floorplan-$(1): $(if $(CHECK_DEF),$(LAYOUT_BUILD)/$(1)/layout/power.odb,$(LAYOUT_BUILD)/$(1)/layout/detail_place.odb)
+	LEVEL=$(1) CHECK_STAGE=start START_DEF=$(LAYOUT_BUILD)/$(1)/layout/power.def CHECK_DEF= \
+	  $(LAYOUT_CHECKER) scripts/check_floorplan.tcl
+	LEVEL=$(1) CHECK_STAGE=placed START_DEF= CHECK_DEF=$$(or $$(CHECK_DEF),$(LAYOUT_BUILD)/$(1)/layout/detail_place.def) \
+	  $(LAYOUT_CHECKER) scripts/check_floorplan.tcl
+endef
+
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
