@@ -1,0 +1,38 @@
+# Correggio-PCM build
+
+LEVELS := pcm_slice pcm_missbuf pcm_top
+PARTITIONS := pcm_slice pcm_missbuf
+SIGNOFF_CORES ?= 4
+
+.PHONY: all lint bench model model-faults ci early check-floorplan-all signoff-quick
+
+all: $(addprefix place-,$(LEVELS))
+
+include tools/synthesis.mk
+include tools/layout.mk
+-include tools/simulation.mk
+
+# Lint the whole design
+lint:
+	verilator --lint-only -Wall -Wno-fatal --timescale 1ns/1ps --top-module pcm_top \
+	  $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+# Protocol and pipeline models, outside CI
+include model/model.mk
+
+# Testbench, mutants and lock of every level, as CI runs them
+signoff-quick:
+	signoff lock
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench,mutants \
+	    --out build/signoff/quick-$$level -j $(SIGNOFF_CORES) || exit 1; \
+	done
+
+# Constraints and taps of every level before routing
+early: $(addprefix early-,$(LEVELS))
+early-pcm_slice: build/pcm_slice/layout/global_place.def
+	signoff run signoff/pcm_slice.toml --early $< --out build/signoff/early-pcm_slice -j $(SIGNOFF_CORES)
+early-pcm_missbuf: build/pcm_missbuf/synth/pcm_missbuf.v
+	signoff run signoff/pcm_missbuf.toml --early $< --out build/signoff/early-pcm_missbuf -j $(SIGNOFF_CORES)
+early-pcm_top: build/pcm_top/synth/pcm_top.v
+	signoff run signoff/pcm_top.toml --early $< --out build/signoff/early-pcm_top -j $(SIGNOFF_CORES)
