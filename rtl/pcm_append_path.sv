@@ -32,8 +32,9 @@ module pcm_append_path
   input  logic                     app_credit,
 
   // Write buffer read port, after DRAM issue
-  input  logic                     buffer_busy,
-  output logic [SLOT_BITS-1:0]     buffer_read_slot,
+  input  logic                     buffer_select_load,
+  input  logic                     buffer_issue_granted,
+  output logic [WB_SLOTS-1:0]      buffer_select_next,
   input  logic [DATA_BITS-1:0]     buffer_read_data,
   input  logic [BE_BITS-1:0]       buffer_read_be,
   output logic                     slot_free,
@@ -47,6 +48,9 @@ module pcm_append_path
   localparam int APPEND_BITS = 1 + ENTRY_BITS + 1 + LINE_BITS + HOST_TAG_BITS + SLOT_BITS + SET_WAY_BITS;
   localparam int INDEX_BITS  = $clog2(APPEND_FIFO_DEPTH);
   localparam int CREDIT_BITS = $clog2(MB_APPEND_DEPTH + 1);
+  localparam int TRIGGER_BIT = APPEND_BITS - 1;
+  localparam int WRITE_BIT   = TRIGGER_BIT - ENTRY_BITS - 1;
+  localparam int SLOT_LOW    = SET_WAY_BITS;
 
   logic [APPEND_BITS-1:0]    fifo_entry [SLICES][APPEND_FIFO_DEPTH];
   logic [INDEX_BITS-1:0]     write_index [SLICES];
@@ -54,10 +58,16 @@ module pcm_append_path
   logic [INDEX_BITS:0]       count [SLICES];
   logic [SLICES-1:0]         request;
 
-  logic [1:0]                last_slice;
+  logic [SLICES-1:0]         after_last;
+  logic [SLICES-1:0]         request_after;
+  logic [SLICES-1:0]         choose;
+  logic [SLICES-1:0]         after_choose;
   logic                      choose_any;
   logic [1:0]                choose_slice;
+  logic [APPEND_BITS-1:0]    choose_entry;
   logic                      select_enable;
+  logic [WB_SLOTS-1:0]       select_chosen;
+  logic [WB_SLOTS-1:0]       select_held;
 
   logic                      selected_valid;
   logic [1:0]                selected_slice;
@@ -69,6 +79,7 @@ module pcm_append_path
   logic [SLOT_BITS-1:0]      selected_slot;
   logic [SET_WAY_BITS-1:0]   selected_set_way;
   logic                      selected_write_line;
+  logic                      buffer_owned;
 
   logic [CREDIT_BITS-1:0]    missbuf_credit;
   logic                      send;
@@ -80,7 +91,7 @@ module pcm_append_path
     logic pop;
     logic full;
 
-    assign pop        = select_enable && choose_any && (choose_slice == 2'(s));
+    assign pop        = select_enable && choose[s];
     assign full       = (count[s] == (INDEX_BITS+1)'(APPEND_FIFO_DEPTH));
     assign request[s] = (count[s] != '0);
 
@@ -111,17 +122,38 @@ module pcm_append_path
 
   end
 
-  // Take the slices in turn
+  // Take the slices in turn, one-hot
+  assign request_after = request & after_last;
+  assign choose_any    = (request != '0);
+  assign choose_slice  = {choose[2] || choose[3], choose[1] || choose[3]};
+
   always_comb begin
-    choose_any   = 1'b0;
-    choose_slice = '0;
-    for (int offset = SLICES; offset >= 1; offset--) begin
-      logic [1:0] candidate;
-      candidate = last_slice + 2'(offset);
-      if (request[candidate]) begin
-        choose_any   = 1'b1;
-        choose_slice = candidate;
+    choose = '0;
+    for (int i = SLICES - 1; i >= 0; i--) begin
+      if (request[i]) begin
+        choose = SLICES'(1) << i;
       end
+    end
+    for (int i = SLICES - 1; i >= 0; i--) begin
+      if (request_after[i]) begin
+        choose = SLICES'(1) << i;
+      end
+    end
+  end
+
+  always_comb begin
+    logic passed;
+    passed = 1'b0;
+    for (int i = 0; i < SLICES; i++) begin
+      after_choose[i] = passed;
+      passed = passed || choose[i];
+    end
+  end
+
+  always_comb begin
+    choose_entry = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      choose_entry |= fifo_entry[s][read_index[s]] & {APPEND_BITS{choose[s]}};
     end
   end
 
@@ -129,12 +161,12 @@ module pcm_append_path
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      last_slice     <= 2'(SLICES - 1);
+      after_last     <= '0;
       selected_valid <= 1'b0;
     end else if (select_enable) begin
       selected_valid <= choose_any;
       if (choose_any) begin
-        last_slice <= choose_slice;
+        after_last <= after_choose;
       end
     end
   end
@@ -143,14 +175,37 @@ module pcm_append_path
     if (select_enable && choose_any) begin
       selected_slice <= choose_slice;
       {selected_trigger, selected_entry, selected_write, selected_line, selected_host_tag, selected_slot,
-       selected_set_way} <= fifo_entry[choose_slice][read_index[choose_slice]];
+       selected_set_way} <= choose_entry;
     end
   end
 
-  // Send when the miss buffer has room and the buffer port is free for a write line
+  // Name the write buffer slot of the next cycle's line one cycle ahead. The
+  // buffer takes it when the select loads and no hit write is granted, and
+  // the line may then be sent in the next cycle.
+  always_comb begin
+    select_chosen = '0;
+    select_held   = '0;
+    for (int slot = 0; slot < WB_SLOTS; slot++) begin
+      select_chosen[slot] = !choose_entry[TRIGGER_BIT] && choose_entry[WRITE_BIT] &&
+                            (choose_entry[SLOT_LOW +: SLOT_BITS] == SLOT_BITS'(slot));
+      select_held[slot]   = selected_write_line && (selected_slot == SLOT_BITS'(slot));
+    end
+  end
+
+  assign buffer_select_next = select_enable ? select_chosen : select_held;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      buffer_owned <= 1'b0;
+    end else begin
+      buffer_owned <= buffer_select_load && !buffer_issue_granted;
+    end
+  end
+
+  // Send when the miss buffer has room and, for a write line, the buffer port
+  // reads its slot
   assign selected_write_line = !selected_trigger && selected_write;
-  assign send                = selected_valid && (missbuf_credit != '0) && !(selected_write_line && buffer_busy);
-  assign buffer_read_slot    = selected_slot;
+  assign send                = selected_valid && (missbuf_credit != '0) && !(selected_write_line && !buffer_owned);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

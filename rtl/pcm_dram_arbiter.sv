@@ -30,8 +30,9 @@ module pcm_dram_arbiter
   output logic                      rep_credit,
 
   // Write buffer read port and release
-  output logic                      buffer_read,
-  output logic [SLOT_BITS-1:0]      buffer_read_slot,
+  output logic                      buffer_read_granted,
+  output logic [WB_SLOTS-1:0]       buffer_select_granted,
+  output logic                      buffer_select_load,
   input  logic [DATA_BITS-1:0]      buffer_read_data,
   input  logic [BE_BITS-1:0]        buffer_read_be,
   output logic                      slot_free,
@@ -84,10 +85,13 @@ module pcm_dram_arbiter
 
   // Arbitration
   logic [SOURCES-1:0]          request;
-  logic [2:0]                  last_grant;
+  logic [SOURCES-1:0]          after_last;
+  logic [SOURCES-1:0]          request_after;
+  logic [SOURCES-1:0]          grant;
+  logic [SOURCES-1:0]          after_grant;
   logic                        grant_any;
-  logic [2:0]                  grant_source;
   logic                        grant_enable;
+  logic [HIT_BITS-1:0]         grant_hit;
 
   // Grant register
   logic                        grant_valid;
@@ -98,6 +102,7 @@ module pcm_dram_arbiter
   logic [LINE_BITS-1:0]        grant_line;
   logic [HOST_TAG_BITS-1:0]    grant_host_tag;
   logic [SLOT_BITS-1:0]        grant_slot;
+  logic                        buffer_read;
 
   // East register
   logic                        east_load;
@@ -112,6 +117,7 @@ module pcm_dram_arbiter
   logic                        east_last;
   logic [1:0]                  east_rep_slice;
   logic [ENTRY_BITS-1:0]       east_rep_entry;
+  logic [SLICES-1:0]           hit_accept_slice;
 
   assign east_load     = !dram_cmd_valid || dram_cmd_ready;
   assign grant_to_east = grant_valid && east_load;
@@ -126,7 +132,7 @@ module pcm_dram_arbiter
     logic full;
     logic [HIT_INDEX_BITS:0] count_kept;
 
-    assign chosen      = grant_any && (grant_source == 3'(s));
+    assign chosen      = grant[s];
     assign pop         = grant_enable && chosen;
     assign full        = (hit_count[s] == (HIT_INDEX_BITS+1)'(HIT_FIFO_DEPTH));
     assign hit_head[s] = hit_entry[s][hit_read_index[s]];
@@ -215,55 +221,92 @@ module pcm_dram_arbiter
       rep_credit        <= 1'b0;
     end else begin
       rep_write_index   <= rep_write_index + REP_INDEX_BITS'(rep_valid);
-      rep_grant_index   <= rep_grant_index + REP_INDEX_BITS'(grant_enable && grant_any && (grant_source == 3'(REPLAY)));
+      rep_grant_index   <= rep_grant_index + REP_INDEX_BITS'(grant_enable && grant[REPLAY]);
       rep_release_index <= rep_release_index + REP_INDEX_BITS'(grant_to_east && grant_replay);
-      rep_waiting       <= (grant_enable && grant_any && (grant_source == 3'(REPLAY))) ?
-                           rep_waiting_kept - 1'b1 : rep_waiting_kept;
+      rep_waiting       <= (grant_enable && grant[REPLAY]) ? rep_waiting_kept - 1'b1 : rep_waiting_kept;
       rep_credit        <= grant_to_east && grant_replay;
     end
   end
 
-  // Grant round robin, starting after the last source granted
+  // Grant round robin, first the sources after the last one granted, then
+  // the lowest. Both the grant and its position are one-hot, to keep the
+  // request-to-grant path short.
+  assign request_after = request & after_last;
+  assign grant_any     = (request != '0);
+
   always_comb begin
-    grant_any    = 1'b0;
-    grant_source = '0;
-    for (int offset = SOURCES; offset >= 1; offset--) begin
-      logic [3:0] candidate;
-      candidate = 4'(last_grant) + 4'(offset);
-      if (candidate >= 4'(SOURCES)) begin
-        candidate = candidate - 4'(SOURCES);
+    grant = '0;
+    for (int i = SOURCES - 1; i >= 0; i--) begin
+      if (request[i]) begin
+        grant = SOURCES'(1) << i;
       end
-      if (request[candidate[2:0]]) begin
-        grant_any    = 1'b1;
-        grant_source = candidate[2:0];
+    end
+    for (int i = SOURCES - 1; i >= 0; i--) begin
+      if (request_after[i]) begin
+        grant = SOURCES'(1) << i;
       end
+    end
+  end
+
+  always_comb begin
+    logic passed;
+    passed = 1'b0;
+    for (int i = 0; i < SOURCES; i++) begin
+      after_grant[i] = passed;
+      passed = passed || grant[i];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      last_grant  <= 3'(REPLAY);
+      after_last  <= '0;
       grant_valid <= 1'b0;
     end else if (grant_enable) begin
       grant_valid <= grant_any;
       if (grant_any) begin
-        last_grant <= grant_source;
+        after_last <= after_grant;
       end
+    end
+  end
+
+  // Select the granted hit
+  always_comb begin
+    grant_hit = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      grant_hit |= hit_head[s] & {HIT_BITS{grant[s]}};
     end
   end
 
   always_ff @(posedge clk) begin
     if (grant_enable && grant_any) begin
-      grant_replay <= (grant_source == 3'(REPLAY));
-      grant_slice  <= grant_source[1:0];
-      {grant_write, grant_set_way, grant_line, grant_host_tag, grant_slot} <= hit_head[grant_source[1:0]];
+      grant_replay <= grant[REPLAY];
+      grant_slice  <= {grant[2] || grant[3], grant[1] || grant[3]};
+      {grant_write, grant_set_way, grant_line, grant_host_tag, grant_slot} <= grant_hit;
     end
   end
 
   // Hold the write buffer port while a hit write waits for the east port, to keep
   // dram_cmd_ready out of the read path
-  assign buffer_read      = grant_valid && !grant_replay && grant_write;
-  assign buffer_read_slot = grant_slot;
+  assign buffer_read = grant_valid && !grant_replay && grant_write;
+
+  // Name the slot of a granted hit write one cycle ahead, so that the write
+  // buffer can register its one-hot select. The select loads whenever the
+  // grant may change, and keeps the slot of a hit write that waits for the
+  // east port. Only the load enable sees dram_cmd_ready.
+  always_comb begin
+    buffer_read_granted   = 1'b0;
+    buffer_select_granted = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      if (grant[s] && hit_head[s][HIT_BITS-1]) begin
+        buffer_read_granted = 1'b1;
+        for (int slot = 0; slot < WB_SLOTS; slot++) begin
+          buffer_select_granted[slot] |= (hit_head[s][SLOT_BITS-1:0] == SLOT_BITS'(slot));
+        end
+      end
+    end
+  end
+
+  assign buffer_select_load = grant_enable || !buffer_read;
 
   // Load the east port
   always_ff @(posedge clk) begin
@@ -317,12 +360,15 @@ module pcm_dram_arbiter
     dram_cmd_be   <= grant_replay ? rep_entry_be[rep_release_index] : buffer_read_be;
   end
 
-  // Report accepted commands
+  // Report accepted commands. Hits are counted for the flash fences a cycle
+  // after acceptance, to keep dram_cmd_ready off the counters, which only
+  // holds a fenced flash command one cycle longer.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       slot_free        <= 1'b0;
       completion_valid <= 1'b0;
       done_valid       <= '0;
+      hit_accept_slice <= '0;
       for (int s = 0; s < SLICES; s++) begin
         hit_accepted[s] <= '0;
       end
@@ -330,8 +376,9 @@ module pcm_dram_arbiter
       slot_free        <= east_accept && east_hit && dram_cmd_write;
       completion_valid <= east_accept && east_hit && dram_cmd_write;
       for (int s = 0; s < SLICES; s++) begin
-        done_valid[s] <= east_accept && !east_hit && east_last && (east_rep_slice == 2'(s));
-        if (east_accept && east_hit && (east_slice == 2'(s))) begin
+        done_valid[s]       <= east_accept && !east_hit && east_last && (east_rep_slice == 2'(s));
+        hit_accept_slice[s] <= east_accept && east_hit && (east_slice == 2'(s));
+        if (hit_accept_slice[s]) begin
           hit_accepted[s] <= hit_accepted[s] + 1'b1;
         end
       end

@@ -185,9 +185,11 @@ module pcm_top
   logic [SLOT_BITS-1:0]       buffer_write_slot;
   logic [DATA_BITS-1:0]       buffer_write_data;
   logic [BE_BITS-1:0]         buffer_write_be;
-  logic                       issue_read;
-  logic [SLOT_BITS-1:0]       issue_slot;
-  logic [SLOT_BITS-1:0]       copy_slot;
+  logic                       issue_read_granted;
+  logic [WB_SLOTS-1:0]        issue_select_granted;
+  logic                       read_select_load;
+  logic [WB_SLOTS-1:0]        copy_select_next;
+  logic [WB_SLOTS-1:0]        read_select_next;
   logic [DATA_BITS-1:0]       buffer_read_data;
   logic [BE_BITS-1:0]         buffer_read_be;
   logic                       issue_free;
@@ -555,7 +557,9 @@ module pcm_top
     .completion_credit    (completion_credit)
   );
 
-  // Write data
+  // Write data, with DRAM issue ahead of the miss buffer copy on the read port
+  assign read_select_next = issue_read_granted ? issue_select_granted : copy_select_next;
+
   pcm_write_buffer u_write_buffer (
     .clk                  (clk),
     .reset_n              (reset_n),
@@ -568,9 +572,8 @@ module pcm_top
     .write_slot           (buffer_write_slot),
     .write_data           (buffer_write_data),
     .write_be             (buffer_write_be),
-    .issue_read           (issue_read),
-    .issue_slot           (issue_slot),
-    .copy_slot            (copy_slot),
+    .read_select_load     (read_select_load),
+    .read_select_next     (read_select_next),
     .read_data            (buffer_read_data),
     .read_be              (buffer_read_be),
     .issue_free           (issue_free),
@@ -602,8 +605,9 @@ module pcm_top
     .rep_slice        (rep_slice),
     .rep_entry        (rep_entry),
     .rep_credit       (rep_credit),
-    .buffer_read      (issue_read),
-    .buffer_read_slot (issue_slot),
+    .buffer_read_granted   (issue_read_granted),
+    .buffer_select_granted (issue_select_granted),
+    .buffer_select_load    (read_select_load),
     .buffer_read_data (buffer_read_data),
     .buffer_read_be   (buffer_read_be),
     .slot_free        (issue_free),
@@ -647,8 +651,9 @@ module pcm_top
     .app_data         (app_data),
     .app_be           (app_be),
     .app_credit       (raw_app_credit && partition_ready[MISSBUF]),
-    .buffer_busy      (issue_read),
-    .buffer_read_slot (copy_slot),
+    .buffer_select_load   (read_select_load),
+    .buffer_issue_granted (issue_read_granted),
+    .buffer_select_next   (copy_select_next),
     .buffer_read_data (buffer_read_data),
     .buffer_read_be   (buffer_read_be),
     .slot_free        (copy_free),

@@ -19,10 +19,9 @@ module pcm_write_buffer
   input  logic [DATA_BITS-1:0] write_data,
   input  logic [BE_BITS-1:0]   write_be,
 
-  // Read port, DRAM issue first
-  input  logic                 issue_read,
-  input  logic [SLOT_BITS-1:0] issue_slot,
-  input  logic [SLOT_BITS-1:0] copy_slot,
+  // Read port, with a one-hot select (zero for no read) given a cycle ahead
+  input  logic                 read_select_load,
+  input  logic [WB_SLOTS-1:0]  read_select_next,
   output logic [DATA_BITS-1:0] read_data,
   output logic [BE_BITS-1:0]   read_be,
 
@@ -34,13 +33,15 @@ module pcm_write_buffer
 );
 
   localparam int LINE_BITS_TOTAL = DATA_BITS + BE_BITS;
+  localparam int SELECT_GROUPS   = 16;
+  localparam int GROUP_BITS      = LINE_BITS_TOTAL / SELECT_GROUPS;
 
   logic [WB_SLOTS-1:0]        free_mask;
   logic [WB_SLOTS-1:0]        allocate_mask;
   logic [WB_SLOTS-1:0]        release_mask;
-  logic [LINE_BITS_TOTAL-1:0] slot_selected [WB_SLOTS];
-  logic [SLOT_BITS-1:0]       read_slot;
+  logic [LINE_BITS_TOTAL-1:0] slot_line [WB_SLOTS];
   logic [LINE_BITS_TOTAL-1:0] read_line;
+  logic                       select_clk;
 
   // Pick the lowest free slot
   always_comb begin
@@ -107,18 +108,38 @@ module pcm_write_buffer
       line <= {write_be, write_data};
     end
 
-    assign slot_selected[slot] = line & {LINE_BITS_TOTAL{read_slot == SLOT_BITS'(slot)}};
+    assign slot_line[slot] = line;
 
   end
 
-  // Share the read port
-  assign read_slot = issue_read ? issue_slot : copy_slot;
+  // Read through an AND-OR of registered selects. Each column group has its
+  // own copy of the select register, so that no flop drives the whole line.
+  // The load enable is the late signal, so it only gates the clock.
+  pcm_clock_gate u_select_gate (
+    .clk       (clk),
+    .enable    (read_select_load),
+    .scan_en   (scan_en),
+    .gated_clk (select_clk)
+  );
 
-  always_comb begin
-    read_line = '0;
-    for (int i = 0; i < WB_SLOTS; i++) begin
-      read_line |= slot_selected[i];
+  for (genvar group = 0; group < SELECT_GROUPS; group++) begin : g_group
+
+    logic [WB_SLOTS-1:0]   select;
+    logic [GROUP_BITS-1:0] group_line;
+
+    always_ff @(posedge select_clk) begin
+      select <= read_select_next;
     end
+
+    always_comb begin
+      group_line = '0;
+      for (int i = 0; i < WB_SLOTS; i++) begin
+        group_line |= slot_line[i][group*GROUP_BITS +: GROUP_BITS] & {GROUP_BITS{select[i]}};
+      end
+    end
+
+    assign read_line[group*GROUP_BITS +: GROUP_BITS] = group_line;
+
   end
   assign read_data = read_line[DATA_BITS-1:0];
   assign read_be   = read_line[LINE_BITS_TOTAL-1:DATA_BITS];
