@@ -3,7 +3,7 @@
 package pcm_pkg;
 
   // Sizing
-  localparam int MSHR_ENTRIES = 32;
+  localparam int MSHR_ENTRIES = 18;
   localparam int ENTRY_BITS = 6;
   localparam int SLICES = 4;
   localparam int WAYS = 8;
