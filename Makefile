@@ -4,7 +4,7 @@ LEVELS := pcm_slice pcm_missbuf pcm_top
 PARTITIONS := pcm_slice pcm_missbuf
 SIGNOFF_CORES ?= 4
 
-.PHONY: all lint bench model model-faults ci early check-floorplan-all signoff-quick
+.PHONY: all lint bench model model-faults early signoff-quick ci-function ci-flow
 
 all: $(addprefix place-,$(LEVELS))
 
@@ -30,9 +30,26 @@ signoff-quick:
 
 # Constraints and taps of every level before routing
 early: $(addprefix early-,$(LEVELS))
-early-pcm_slice: build/pcm_slice/layout/global_place.def
-	signoff run signoff/pcm_slice.toml --early $< --out build/signoff/early-pcm_slice -j $(SIGNOFF_CORES)
+early-pcm_slice: build/pcm_slice/layout/detail_place.odb
+	signoff run signoff/pcm_slice.toml --early build/pcm_slice/layout/detail_place.def --out build/signoff/early-pcm_slice -j $(SIGNOFF_CORES)
 early-pcm_missbuf: build/pcm_missbuf/synth/pcm_missbuf.v
 	signoff run signoff/pcm_missbuf.toml --early $< --out build/signoff/early-pcm_missbuf -j $(SIGNOFF_CORES)
 early-pcm_top: build/pcm_top/synth/pcm_top.v
 	signoff run signoff/pcm_top.toml --early $< --out build/signoff/early-pcm_top -j $(SIGNOFF_CORES)
+
+# Continuous integration: the functional checks of every level
+ci-function:
+	signoff lock
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench,mutants \
+	    --out build/signoff/ci-$$level -j $(SIGNOFF_CORES) || exit 1; \
+	done
+
+# Continuous integration: the slice through placement, its netlist proved
+# against the RTL, and every level's constraints judged before routing
+ci-flow:
+	$(MAKE) synth-pcm_slice synth-pcm_missbuf synth-pcm_top
+	$(MAKE) place-pcm_slice
+	$(MAKE) check-floorplan-pcm_slice
+	$(MAKE) eqcheck-pcm_slice EQ_NETLIST=build/pcm_slice/layout/detail_place.v
+	$(MAKE) early

@@ -39,3 +39,20 @@ model = ["models/fakeregfile_64x64.v"]
 [[macro]]
 name = "pcm_thermal_sensor"
 model = ["tb/sensor_stimulus_pkg.sv", "models/pcm_thermal_sensor.sv"]
+
+# Partition ports, 40% of the period inside the partition in each mode
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "*"
+modes = ["scan_shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0

@@ -41,3 +41,17 @@ name = "pcm_thermal_sensor"
 lef = "views/sensor/pcm_thermal_sensor.lef"
 lib = { slow = "views/sensor/pcm_thermal_sensor_SS.lib", typical = "views/sensor/pcm_thermal_sensor_TT.lib", fast = "views/sensor/pcm_thermal_sensor_FF.lib" }
 model = ["tb/sensor_stimulus_pkg.sv", "models/pcm_thermal_sensor.sv"]
+
+# Scan data in the functional mode: a quarter of the period outside, because
+# the chains are stitched across the die and no limit is given for them
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+
+[[macro]]
+name = "pcm_slice"
+
+[[macro]]
+name = "pcm_missbuf"
