@@ -19,7 +19,7 @@ LAYOUT_floorplan := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_c
   flow/check_macros.tcl flow/keep_outs.tcl flow/top_macros.tcl flow/top_pins.tcl $(LAYOUT_SENSOR)
 LAYOUT_scan := flow/scan_replace.tcl flow/scan_cells.tcl
 LAYOUT_power := flow/power.tcl flow/top_power.tcl
-LAYOUT_global_place := flow/global_place.tcl flow/scan_stitch.tcl
+LAYOUT_global_place := flow/global_place.tcl flow/scan_stitch.tcl flow/top_regions.tcl
 LAYOUT_detail_place := flow/detail_place.tcl
 LAYOUT_abstract := flow/abstract.tcl
 
@@ -36,6 +36,11 @@ LAYOUT_PREVIOUS_power := scan
 LAYOUT_PREVIOUS_global_place := power
 LAYOUT_PREVIOUS_detail_place := global_place
 LAYOUT_PREVIOUS_abstract := detail_place
+
+# The slow corner's views come from the stage's own run, and each further
+# corner's timing view from a session of its own, because with several
+# corners loaded the fast view takes the slow clock-to-output
+LAYOUT_CORNERS_abstract := TT FF
 
 .PHONY: layout-force
 layout-force:
@@ -55,7 +60,10 @@ $(LAYOUT_BUILD)/$(1)/layout/$(2).odb: $(LAYOUT_BUILD)/$(1)/layout/$(2).sha256 \
 	@rm -f $$@
 	@LEVEL=$(1) $(LAYOUT_ROUTER) flow/$(LAYOUT_SCRIPT_$(2)).tcl > $$(@D)/$(2).log 2>&1 \
 	  || { grep -E 'FAIL|ERROR|Error' $$(@D)/$(2).log | tail -20; rm -f $$@; exit 1; }
-	@grep -E '^(floorplan|scan|power|macros|constraints|placement|worst slack|tns)' $$(@D)/$(2).log || true
+	@grep -E '^(floorplan|scan|power|macros|constraints|placement|abstract|worst slack|tns)' $$(@D)/$(2).log || true
+	@$(foreach corner,$(LAYOUT_CORNERS_$(2)),LEVEL=$(1) CORNER=$(corner) $(LAYOUT_ROUTER) flow/$(LAYOUT_SCRIPT_$(2)).tcl \
+	  > $$(@D)/$(2)_$(corner).log 2>&1 || { grep -E 'FAIL|ERROR|Error' $$(@D)/$(2)_$(corner).log | tail -20; rm -f $$@; exit 1; }; \
+	  grep -E '^abstract' $$(@D)/$(2)_$(corner).log;)
 endef
 
 # Inputs of a level's first stage: its netlist and SDC, and for the top the
@@ -90,3 +98,8 @@ check-floorplan-$(1): $(if $(CHECK_DEF),$(LAYOUT_BUILD)/$(1)/layout/power.odb,$(
 endef
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
+
+# Fail early when a tool of this file is missing
+.PHONY: tools-check
+tools-check::
+	@command -v laypnr >/dev/null || { echo "tools: laypnr is not installed"; exit 1; }

@@ -111,3 +111,8 @@ eqcheck-$(1): $$(if $$(EQ_NETLIST),,$$($(1)_SYNTH_DIR)/$(1).v)
 endef
 
 $(foreach level,$(SYNTH_LEVELS),$(eval $(call synth_level,$(level))))
+
+# Fail early when a tool of this file is missing
+.PHONY: tools-check
+tools-check::
+	@for tool in gatesyn eqcheck; do command -v $$tool >/dev/null || { echo "tools: $$tool is not installed"; exit 1; }; done
