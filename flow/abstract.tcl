@@ -3,15 +3,29 @@
 source flow/settings.tcl
 source flow/load.tcl
 read_db $layout_dir/detail_place.odb
+
+# Read the constraints without their driving cells, which the timing model
+# would count into every arc
+set file [open $sdc_file]
+set lines [split [read $file] \n]
+close $file
+set sdc_file $layout_dir/abstract_$corner.sdc
+set file [open $sdc_file w]
+puts $file [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell}] \n]
+close $file
 source flow/constraints.tcl
 
-# Block every layer that the partition uses, pins and supply straps apart
-write_abstract_lef -bloat_occupied_layers $layout_dir/$level.lef
+# Block every layer that the partition uses, pins and supply straps apart,
+# once, with the slow corner's views
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $layout_dir/$level.lef
+}
 
-# Time the clock port without its driving cell, which would otherwise
-# land in every arc of the model
-set_drive 0 [get_ports clk]
+# Write the timing view of this session's corner
 estimate_parasitics -placement
 write_timing_model -library_name ${level}_$corner $layout_dir/${level}_$corner.lib
+puts "abstract: timing view of $level at $corner written"
 
-write_db $layout_dir/abstract.odb
+if {$corner eq "SS"} {
+  write_db $layout_dir/abstract.odb
+}

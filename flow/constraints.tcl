@@ -11,15 +11,24 @@ if {[llength $sdc_warnings] > 0} {
 }
 puts "constraints: $sdc_file read without warnings"
 
-# Leave scan_en free, because the clock gates pass no clock with their test
-# enable held at 0, and the shift paths then get timed and repaired too
+# Leave scan_en free, so that the shift paths from each scan flop to the
+# next get timed and repaired for hold
 unset_case_analysis [get_ports scan_en]
 
-# Report scan_en paths apart, since the port is static in functional mode
-# and its budget there is the functional one
+# Time scan_en as in scan shift, the only mode in which it changes: its
+# budget outside in that mode, and the shift period to every clock that it
+# reaches. Sign-off holds it at 0 in the functional mode, so the 1 ns clock
+# must not buy its tree buffers.
+set_input_delay -clock clk -max $scan_enable_delay [get_ports scan_en]
+set_max_delay -from [get_ports scan_en] $shift_period
 group_path -name scan_enable -from [get_ports scan_en]
 
 source $platform_dir/setRC.tcl
+
+# Give M8 and M9 the resistance of the extraction rules, which the
+# platform leaves out, before any drop analysis reads the bump straps
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
 set_dont_use $dont_use_cells
 
 # Limit the routing layers once the tracks exist

@@ -60,15 +60,33 @@ proc tap_area {} {
 
 # Size a partition at its utilization with the taps of a first try
 # counted. A slice keeps the height of its row and the miss buffer the
-# width of its corner.
+# width of its corner. A slice whose row of tag SRAMs is wider than that
+# takes the row's width and gets its height from the utilization instead,
+# so that it stands lower in its row of the top.
 if {[info exists utilization]} {
   set fixed_height [info exists die_height]
+  set row_height_limit [expr {$fixed_height ? $die_height : 0.0}]
+  set least_width 0.0
+  if {[info exists macro_row]} {
+    set least_width [expr {2 * $core_margin + 2 * $site_width}]
+    foreach {name gap} $macro_row {
+      set master [[ord::get_db] findMaster $name]
+      set least_width [expr {$least_width + [$master getWidth] / double($dbu) + $gap}]
+    }
+    set least_width [expr {ceil($least_width / $block_grid_x) * $block_grid_x}]
+  }
   set taps 0.0
   foreach attempt {first final} {
     set area [expr {($cell_area + $macro_area + $taps) / $utilization}]
     if {$fixed_height} {
+      set die_height $row_height_limit
       set core_width [expr {$area / ($die_height - 2 * $core_margin)}]
       set die_width [expr {round(($core_width + 2 * $core_margin) / $block_grid_x) * $block_grid_x}]
+      if {$die_width < $least_width} {
+        set die_width $least_width
+        set core_height [expr {$area / ($die_width - 2 * $core_margin)}]
+        set die_height [expr {round(($core_height + 2 * $core_margin) / $block_grid_y) * $block_grid_y}]
+      }
     } else {
       set core_height [expr {$area / ($die_width - 2 * $core_margin)}]
       set die_height [expr {round(($core_height + 2 * $core_margin) / $block_grid_y) * $block_grid_y}]

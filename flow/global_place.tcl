@@ -5,10 +5,27 @@ source flow/load.tcl
 read_db $layout_dir/power.odb
 source flow/constraints.tcl
 
+# Hold the top's units to their regions
+if {[info exists region_units]} {
+  source flow/top_regions.tcl
+}
+
 # Keep the placer's repairs off scan_en, which gets its own tree
 set_dont_touch [get_nets scan_en]
 global_placement -density $placement_density -timing_driven
 unset_dont_touch [get_nets scan_en]
+
+# Release the units from their regions once they are placed. The
+# legalizer treats a region as a fence and would push every later repair
+# buffer out of it.
+if {[info exists region_units]} {
+  foreach group [[ord::get_db_block] getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  foreach region [[ord::get_db_block] getRegions] {
+    odb::dbRegion_destroy $region
+  }
+}
 
 source flow/scan_stitch.tcl
 estimate_parasitics -placement

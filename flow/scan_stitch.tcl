@@ -148,6 +148,11 @@ foreach {domain chains} $scan_domains {
 
 # Buffer scan_en as a tree. Each level splits its loads by location in
 # halves until a group fits one buffer, and puts the buffer at its centre.
+# The leaves take the flops, and the levels above take a few buffers each
+# down to a single root, so that every wire of the trunk stays short and
+# every flop lies the same number of levels from the port. The buffers are
+# kept as built, because with the shift period's slack the repairs would
+# otherwise string them into chains.
 proc split_by_location {loads fanout} {
   if {[llength $loads] <= $fanout} {
     return [list $loads]
@@ -171,12 +176,19 @@ foreach iterm [$scan_enable getITerms] {
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
   lappend loads [list $iterm $x $y]
 }
-set buffer_master [[ord::get_db] findMaster $scan_buffer]
 set tree_level 0
 set buffers 0
-while {[llength $loads] > $scan_enable_fanout} {
+set tree_buffers {}
+while {$tree_level == 0 || [llength $loads] > 1} {
+  if {$tree_level == 0} {
+    set buffer_master [[ord::get_db] findMaster $scan_buffer]
+    set fanout $scan_enable_fanout
+  } else {
+    set buffer_master [[ord::get_db] findMaster $scan_trunk_buffer]
+    set fanout $scan_trunk_fanout
+  }
   set next_loads {}
-  foreach group [split_by_location $loads $scan_enable_fanout] {
+  foreach group [split_by_location $loads $fanout] {
     set name scan_enable_buffer_${tree_level}_[llength $next_loads]
     set buffer [odb::dbInst_create $block $buffer_master $name]
     set net [odb::dbNet_create $block scan_enable_${tree_level}_[llength $next_loads]]
@@ -184,6 +196,7 @@ while {[llength $loads] > $scan_enable_fanout} {
     set y [expr ([join [lmap load $group {lindex $load 2}] +]) / [llength $group]]
     $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $buffer setPlacementStatus PLACED
+    lappend tree_buffers $buffer
     [$buffer findITerm Y] connect $net
     foreach load $group {
       set iterm [lindex $load 0]
@@ -197,4 +210,7 @@ while {[llength $loads] > $scan_enable_fanout} {
   set loads $next_loads
   incr tree_level
 }
-puts "scan: scan_en drives [llength $loads] loads through $buffers buffers in $tree_level levels"
+foreach buffer $tree_buffers {
+  $buffer setDoNotTouch 1
+}
+puts "scan: scan_en reaches every load through $tree_level levels of $buffers buffers"

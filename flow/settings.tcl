@@ -18,12 +18,14 @@ set tap_master TAPCELL_ASAP7_75t_R
 set flavors {R L SL}
 set flavor_names {R RVT L LVT SL SLVT}
 
-# Libraries at the slow corner
+# Libraries at the slow corner, or at the one that CORNER names (TT, FF).
+# Take the oldest release of a group, the one that every corner has.
 set corner SS
+if {[info exists ::env(CORNER)]} { set corner $::env(CORNER) }
 set cell_libs {}
 foreach {flavor vt} $flavor_names {
   foreach group {AO INVBUF OA SIMPLE} {
-    lappend cell_libs {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]
+    lappend cell_libs [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]] 0]
   }
   lappend cell_libs $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
 }
@@ -40,8 +42,15 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 set scan_buffer BUFx4_ASAP7_75t_R
 set scan_inverter INVx1_ASAP7_75t_R
 set scan_enable_fanout 24
+set scan_trunk_buffer BUFx12f_ASAP7_75t_R
+set scan_trunk_fanout 4
 set scan_chain_limit 800
 set scan_balance 0.10
+
+# Scan shift clock, and the scan_en budget of that mode at a partition
+# (60% of the period outside, as in every partition port)
+set shift_period 10000
+set scan_enable_delay 6000
 
 # Taps, closer than the 30 um that the kit allows
 set tap_distance 20.0

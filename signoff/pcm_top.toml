@@ -1,4 +1,4 @@
-include = "signoff/pcm_top.limits.toml"
+include = ["signoff/pcm_top.limits.toml", "signoff/pcm_top.bumps.toml"]
 design = "design.json"
 
 [files]
