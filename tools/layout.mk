@@ -18,7 +18,7 @@ LAYOUT_SENSOR := views/sensor/make_views.py views/sensor/pcm_thermal_sensor.lef 
 LAYOUT_floorplan := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_cells.tcl \
   flow/check_macros.tcl flow/keep_outs.tcl flow/top_macros.tcl flow/top_pins.tcl $(LAYOUT_SENSOR)
 LAYOUT_scan := flow/scan_replace.tcl flow/scan_cells.tcl
-LAYOUT_power := flow/power.tcl flow/top_power.tcl
+LAYOUT_power := flow/power.tcl flow/top_power.tcl signoff/pcm_top.bumps.toml
 LAYOUT_global_place := flow/global_place.tcl flow/scan_stitch.tcl flow/top_regions.tcl
 LAYOUT_detail_place := flow/detail_place.tcl
 LAYOUT_abstract := flow/abstract.tcl
