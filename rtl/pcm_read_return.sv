@@ -241,13 +241,24 @@ module pcm_read_return
     .gated_clk (output_clk)
   );
 
-  always_ff @(posedge output_clk) begin
-    if (read_available) begin
+  // Reset the flags with the valid, so that no control output is unknown after reset
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
       cxl_cpl_write  <= 1'b0;
       cxl_cpl_status <= 1'b0;
+    end else if (output_load && read_available) begin
+      cxl_cpl_write  <= 1'b0;
+      cxl_cpl_status <= 1'b0;
+    end else if (output_load && (queue_count != '0)) begin
+      {cxl_cpl_write, cxl_cpl_status} <= queue_entry[queue_read_index][QUEUE_BITS-1 -: 2];
+    end
+  end
+
+  always_ff @(posedge output_clk) begin
+    if (read_available) begin
       {cxl_cpl_tag, cxl_cpl_data} <= read_beat;
     end else begin
-      {cxl_cpl_write, cxl_cpl_status, cxl_cpl_tag} <= queue_entry[queue_read_index];
+      cxl_cpl_tag  <= queue_entry[queue_read_index][HOST_TAG_BITS-1:0];
       cxl_cpl_data <= '0;
     end
   end
