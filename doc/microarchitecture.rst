@@ -114,8 +114,8 @@ fcpl_entry        in   6
 done_valid        in   1      the last replay command of an entry was accepted on the east edge
 done_entry        in   6
 scan_en           in   1
-scan_in           in   ``SLICE_SCAN_CHAINS``
-scan_out          out  ``SLICE_SCAN_CHAINS``
+scan_in           in   6      one bit a chain (``SLICE_SCAN_CHAINS``)
+scan_out          out  6      ``SLICE_SCAN_CHAINS``
 ================  ===  =====  =============================================================
 
 A slice holds ``MB_SLOTS_PER_SLICE`` miss buffer slot credits. Stage 3 takes one
@@ -126,7 +126,10 @@ frees it in a replay, or at once when the line merges into the tail slot.
 The fence orders flash commands behind hits: the slice counts hit commands as it
 sends them and stamps each flash command with the count. The top counts the
 slice's hit commands accepted on the east edge, and the flash queue holds a
-command at its head until that count has reached the fence.
+command at the head of that slice's input FIFO until that count has reached the
+fence. The wait is made there, before the common queue, because the count is
+kept modulo 64 and only a command that watches it every cycle can tell when it
+has been reached.
 
 Miss buffer (``pcm_missbuf``)
 -----------------------------
@@ -160,8 +163,8 @@ rep_slice         out  2
 rep_entry         out  6
 rep_credit        in   1      one entry of the top's replay FIFO freed (``REPLAY_FIFO_DEPTH``)
 scan_en           in   1
-scan_in           in   ``MISSBUF_SCAN_CHAINS``
-scan_out          out  ``MISSBUF_SCAN_CHAINS``
+scan_in           in   6      one bit a chain (``MISSBUF_SCAN_CHAINS``)
+scan_out          out  6      ``MISSBUF_SCAN_CHAINS``
 ================  ===  =====  =============================================================
 
 Slots are a common pool of 256. The credits that each slice holds keep its use
@@ -198,8 +201,8 @@ Inside the top:
   and the 16-entry write completion queue. It drops and counts read data from an
   old epoch.
 - ``pcm_flash_queue`` arbitrates the slices' flash commands into the 64-entry
-  queue in the two-port register file, holds the head until its fence is reached,
-  and routes completions back by tag, dropping and counting those of an old epoch.
+  queue in the two-port register file once each command's fence is reached, and
+  routes completions back by tag, dropping and counting those of an old epoch.
 - ``pcm_ahb_registers``, ``pcm_sensor_interface``, ``pcm_clock_divider`` and the
   sensor black box ``pcm_thermal_sensor`` (instance ``u_sensor``).
 - ``pcm_bus_stage`` register stages on the long 512-bit paths.
