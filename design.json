@@ -106,7 +106,9 @@
     "fakeram_256x128",
     "fakeram7_256x34",
     "fakeregfile_64x64",
-    "pcm_thermal_sensor"
+    "pcm_thermal_sensor",
+    "pcm_slice",
+    "pcm_missbuf"
   ],
   "platform": "asap7",
   "flow": {
