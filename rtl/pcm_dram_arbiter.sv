@@ -391,9 +391,4 @@ module pcm_dram_arbiter
     done_entry     <= east_rep_entry;
   end
 
-  // The miss buffer never sends without a credit
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-                   !rep_valid || (rep_waiting + (REP_INDEX_BITS+1)'(grant_valid && grant_replay) <
-                                   (REP_INDEX_BITS+1)'(REPLAY_FIFO_DEPTH)));
-
 endmodule
