@@ -130,8 +130,8 @@ DRAM commands and read data
 
 A DRAM command names a line in the cache by ``dram_cmd_addr`` (``{slice, set,
 way, line}``). A write carries the data and byte enables to write. A write that
-the miss buffer merged carries the merged data and the OR of the byte enables. A
-read carries zero byte enables. ``dram_cmd_tag`` is the host tag of the request
+the miss buffer merged carries the merged data and the OR of the byte enables. The
+byte enables and data of a read carry no meaning. ``dram_cmd_tag`` is the host tag of the request
 with the reset epoch in bit 16. Commands of one slice's hits leave in the order
 the slice decided them, and the commands of one replayed list in list order.
 

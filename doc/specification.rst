@@ -54,16 +54,17 @@ Levels and units
 ===========  ==============================  ======  ========================================
 level        module and instances            cells   memories
 ===========  ==============================  ======  ========================================
-top          ``pcm_top``                     18,000  1 x ``fakeregfile_64x64`` (flash command
+top          ``pcm_top``                     38,000  1 x ``fakeregfile_64x64`` (flash command
                                                      queue), sensor black box ``u_sensor``
-tag slice    ``pcm_slice``, ``u_slice0`` to  21,000  6 x ``fakeram_256x64`` (tags), 1 x
+tag slice    ``pcm_slice``, ``u_slice0`` to  15,600  6 x ``fakeram_256x64`` (tags), 1 x
              ``u_slice3``                            ``fakeregfile_64x64`` (PLRU)
-miss buffer  ``pcm_missbuf``, ``u_missbuf``  18,000  4 x ``fakeram_256x128`` (data), 1 x
+miss buffer  ``pcm_missbuf``, ``u_missbuf``  15,900  4 x ``fakeram_256x128`` (data), 1 x
                                                      ``fakeram_256x64`` (byte enables), 1 x
                                                      ``fakeram7_256x34`` (descriptors)
 ===========  ==============================  ======  ========================================
 
-The cell counts are the estimates that the floorplan starts from. The only
+The cell counts are the planned sizes, corrected from the requirement's
+estimates (21,000, 18,000 and 14,000) to the first synthesis at 18 entries. The only
 sizing parameter is ``MSHR_ENTRIES`` in ``rtl/pcm_pkg.sv``, and the top
 instantiates the partitions without overrides. It is set to the value in 16 to
 48 that brings the synthesized total nearest the requirement's 116,000 cells.

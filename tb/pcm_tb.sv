@@ -554,6 +554,275 @@ module pcm_tb;
     end
   endfunction
 
+  // Frame way and entry of the latest fetch or eviction of a page
+  task automatic expect_flash(bit evict, bit [PAGE_BITS-1:0] page, int way, int entry, string what);
+    bit [FLASH_BITS-1:0] word;
+    if (evict ? !last_evict_word.exists(page) : !last_fetch_word.exists(page)) begin
+      report_error($sformatf("%s: no %s of %s", what, evict ? "eviction" : "fetch", page_text(page)));
+      return;
+    end
+    word = evict ? last_evict_word[page] : last_fetch_word[page];
+    if (int'(word[44:42]) != way || int'(word[5:0]) != entry) begin
+      report_error($sformatf("%s: %s of %s into way %0d with entry %0d, expected way %0d and entry %0d", what,
+                             evict ? "eviction" : "fetch", page_text(page), word[44:42], word[5:0], way, entry));
+    end
+  endtask
+
+  // Victim ways and entries of misses that are alone in their slice
+  task automatic victims_and_entries(int slice);
+    int set = 260;
+    bit [PAGE_BITS-1:0] way_page[WAYS];
+    bit way_dirty[WAYS];
+    bit [WAYS-2:0] plru = '0;
+    bit [PAGE_BITS-1:0] other = make_page(slice, set + 1, 2000);
+    bit [PAGE_BITS-1:0] page;
+    int victim;
+    int way;
+    bit write;
+
+    note($sformatf("victims in slice %0d follow the PLRU tree, and each miss takes the lowest free entry", slice));
+    void'(send_read(other, 0));
+    drain();
+    for (way = 0; way < WAYS; way++) begin
+      way_page[way] = make_page(slice, set, 2100 + way);
+      way_dirty[way] = 0;
+      void'(send_read(way_page[way], 0));
+      drain();
+      expect_flash(0, way_page[way], way, 0, "fill of an empty set");
+      plru = plru_touch(plru, way);
+    end
+
+    for (int round = 0; round < 16; round++) begin
+      int hits = random_range(0, 6);
+      for (int i = 0; i < hits; i++) begin
+        way = random_range(0, WAYS - 1);
+        write = chance(30);
+        if (write) begin
+          void'(send_write(way_page[way], random_range(0, 63), random_be()));
+          way_dirty[way] = 1;
+        end else begin
+          void'(send_read(way_page[way], random_range(0, 63)));
+        end
+        plru = plru_touch(plru, way);
+      end
+      drain();
+
+      // A hit in another set just ahead of the miss leaves every entry free for it
+      victim = plru_victim(plru);
+      page = make_page(slice, set, 2200 + round);
+      write = chance(40);
+      void'(send_read(other, round % 64));
+      if (write) begin
+        void'(send_write(page, round % 64, random_be()));
+      end else begin
+        void'(send_read(page, round % 64));
+      end
+      drain();
+      expect_flash(0, page, victim, 0, $sformatf("miss %0d", round));
+      if (way_dirty[victim]) begin
+        expect_count($sformatf("evictions of the dirty victim of miss %0d", round), evictions_of(way_page[victim]), 1);
+        expect_flash(1, way_page[victim], victim, MSHR_ENTRIES - 1, $sformatf("victim of miss %0d", round));
+      end else begin
+        expect_count($sformatf("evictions of the clean victim of miss %0d", round), evictions_of(way_page[victim]), 0);
+      end
+      way_page[victim] = page;
+      way_dirty[victim] = write;
+      plru = plru_touch(plru, victim);
+    end
+  endtask
+
+  // Waiting entries at every index, behind k held fetches
+  task automatic waiting_entries(int slice);
+    bit [PAGE_BITS-1:0] fill[WAYS];
+    bit [PAGE_BITS-1:0] held[$];
+    bit [PAGE_BITS-1:0] page;
+    bit [PAGE_BITS-1:0] victim;
+    bit [WAYS-2:0] plru = '0;
+    int way;
+    longint mark;
+
+    note($sformatf("a re-read of a page under eviction waits in an entry at every index of slice %0d", slice));
+    quiet_knobs();
+    for (way = 0; way < WAYS; way++) begin
+      plru = plru_touch(plru, way);
+    end
+    way = plru_victim(plru);
+    for (int k = 0; k <= MSHR_ENTRIES - 3; k++) begin
+
+      // Fill a set in way order, dirty only in the way that the next miss evicts
+      foreach (fill[i]) begin
+        fill[i] = make_page(slice, 300 + k, 4000 + i);
+        if (i == way) begin
+          void'(send_write(fill[i], 0, '1));
+        end else begin
+          void'(send_read(fill[i], 0));
+        end
+      end
+      drain();
+      victim = fill[way];
+
+      // Hold k fetches, and once they have left, a miss whose victim is dirty
+      held.delete();
+      for (int i = 0; i < k; i++) begin
+        held.push_back(make_page(slice, 340 + i, 4100 + k));
+      end
+      hold_pages(held);
+      flash_hold[victim] = 1;
+      mark = fetches_seen;
+      touch_pages(held);
+      while (fetches_seen < mark + k) begin
+        @(posedge clk);
+      end
+      wait_cycles(10);
+      page = make_page(slice, 300 + k, 4200);
+      void'(send_read(page, 0));
+      wait_evict(victim);
+
+      // Re-read the victim, which takes the next entry and waits
+      void'(send_read(victim, 0));
+      void'(send_write(victim, 1, '1));
+      wait_cycles(80);
+      expect_count($sformatf("fetches of %s during its eviction", page_text(victim)), fetches_of(victim), 1);
+      expect_flash(0, page, way, k, $sformatf("miss with %0d fetches held", k));
+      expect_flash(1, victim, way, MSHR_ENTRIES - 1, $sformatf("eviction with %0d fetches held", k));
+      flash_hold.delete();
+      drain();
+      expect_count($sformatf("fetches of %s after its eviction", page_text(victim)), fetches_of(victim), 2);
+      if (fetches_of(victim) == 2 && int'(last_fetch_word[victim][5:0]) != k + 1) begin
+        report_error($sformatf("waiting entry of %s is %0d, expected %0d", page_text(victim),
+                               last_fetch_word[victim][5:0], k + 1));
+      end
+    end
+  endtask
+
+  // A re-read of an evicted dirty page at every distance from the miss, so that the eviction completion meets it
+  // in each stage
+  task automatic eviction_meets_reread();
+    int slice = 3;
+    bit [PAGE_BITS-1:0] fill[WAYS];
+    bit [PAGE_BITS-1:0] page;
+    bit [WAYS-2:0] plru = '0;
+    int way;
+
+    note("eviction completions around the cycle in which a re-read of the page decides");
+    quiet_knobs();
+    for (way = 0; way < WAYS; way++) begin
+      plru = plru_touch(plru, way);
+    end
+    way = plru_victim(plru);
+    for (int delay = 0; delay < 24; delay++) begin
+      foreach (fill[i]) begin
+        fill[i] = make_page(slice, 270 + delay, 4300 + i);
+        if (i == way) begin
+          void'(send_write(fill[i], 0, '1));
+        end else begin
+          void'(send_read(fill[i], 0));
+        end
+      end
+      drain();
+      flash_latency_min = 1;
+      flash_latency_max = 1;
+      page = make_page(slice, 270 + delay, 4400);
+      void'(send_read(page, 0));
+      wait_cycles(delay);
+      void'(send_read(fill[way], 0));
+      void'(send_write(fill[way], 1, '1));
+      void'(send_read(fill[way], 1));
+      drain();
+      quiet_knobs();
+      expect_count($sformatf("evictions of %s", page_text(fill[way])), evictions_of(fill[way]), 1);
+      expect_count($sformatf("fetches of %s re-read %0d cycles after its victim's miss", page_text(fill[way]), delay),
+                   fetches_of(fill[way]), 2);
+    end
+  endtask
+
+  // Every slot and entry of every slice at once, which shows that none has leaked
+  int capacity_calls = 0;
+
+  task automatic capacity_check();
+    int lines[MSHR_ENTRIES];
+    int first_set = 384 + 32 * (capacity_calls % 3);
+    bit [PAGE_BITS-1:0] pages[SLICES][$];
+    int tags[SLICES][$];
+    int extra_tags[SLICES][$];
+    bit [MSHR_ENTRIES-1:0] entries;
+    int done;
+    int waited;
+
+    capacity_calls++;
+    quiet_knobs();
+    drain();
+    note("every miss buffer slot and entry of every slice in use at once");
+    foreach (lines[entry]) begin
+      lines[entry] = MB_SLOTS_PER_SLICE / MSHR_ENTRIES + int'(entry < MB_SLOTS_PER_SLICE % MSHR_ENTRIES);
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int entry = 0; entry < MSHR_ENTRIES; entry++) begin
+        pages[slice].push_back(make_page(slice, first_set + entry, 6000 + capacity_calls));
+      end
+      hold_pages(pages[slice]);
+    end
+
+    // Interleave the slices, so that they fill the common pool together
+    for (int entry = 0; entry < MSHR_ENTRIES; entry++) begin
+      for (int line = 0; line < lines[entry]; line++) begin
+        for (int slice = 0; slice < SLICES; slice++) begin
+          tags[slice].push_back(send_write(pages[slice][entry], line, random_be()));
+        end
+      end
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      extra_tags[slice].push_back(send_write(pages[slice][0], lines[0], '1));
+      extra_tags[slice].push_back(send_write(make_page(slice, first_set, 6100 + capacity_calls), 0, '1));
+    end
+
+    // Every line finds a slot, and no more
+    done = 0;
+    for (waited = 0; waited < 4000 && done < SLICES * MB_SLOTS_PER_SLICE; waited++) begin
+      @(posedge clk);
+      done = 0;
+      foreach (tags[slice, i]) begin
+        done += int'(records.exists(tags[slice][i]) && !records[tags[slice][i]].outstanding);
+      end
+    end
+    wait_cycles(300);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      done = 0;
+      foreach (tags[slice][i]) begin
+        done += int'(records.exists(tags[slice][i]) && !records[tags[slice][i]].outstanding);
+      end
+      expect_count($sformatf("writes of slice %0d completed with its fetches held", slice), done,
+                   MB_SLOTS_PER_SLICE);
+      foreach (extra_tags[slice][i]) begin
+        if (records.exists(extra_tags[slice][i]) && !records[extra_tags[slice][i]].outstanding) begin
+          report_error($sformatf("slice %0d completed a write beyond its slots and entries", slice));
+        end
+      end
+      entries = '0;
+      foreach (pages[slice][i]) begin
+        if (fetches_of(pages[slice][i]) == 1) begin
+          entries[last_fetch_word[pages[slice][i]][5:0]] = 1'b1;
+        end
+      end
+      if (entries != '1) begin
+        report_error($sformatf("slice %0d fetched with entries %h, expected all %0d", slice, entries, MSHR_ENTRIES));
+      end
+    end
+
+    for (int slice = 0; slice < SLICES; slice++) begin
+      foreach (pages[slice][i]) begin
+        flash_hold.delete(pages[slice][i]);
+      end
+    end
+    drain();
+    foreach (pages[slice, i]) begin
+      for (int line = 0; line <= lines[i]; line++) begin
+        void'(send_read(pages[slice][i], line));
+      end
+    end
+    drain();
+  endtask
+
   // Hits and misses with clean and dirty victims, merges, and the review cases of the slice
   task automatic test_directed();
     bit [PAGE_BITS-1:0] pages[$];
@@ -740,6 +1009,11 @@ module pcm_tb;
     end
     void'(send_read(second, 9));
     drain();
+
+    for (int slice = 0; slice < SLICES; slice++) begin
+      victims_and_entries(slice);
+    end
+    capacity_check();
   endtask
 
   // Fences, the full miss buffer and send-backs around installations
@@ -842,13 +1116,36 @@ module pcm_tb;
     random_traffic(600, pages, 40, 6);
     drain(60000);
     quiet_knobs();
+
+    for (int slice = 0; slice < SLICES; slice++) begin
+      waiting_entries(slice);
+    end
+    eviction_meets_reread();
+    capacity_check();
   endtask
 
   // rst_n alone in mid-traffic, an access in the first cycle after it, and data evicted before it
   task automatic test_reset_core();
     bit [PAGE_BITS-1:0] pool[$];
     bit [PAGE_BITS-1:0] pages[$];
+    int walk_sets[4] = '{0, 1, SETS - 2, SETS - 1};
     longint evictions_before;
+
+    note("rst_n invalidates every set, the first and last rows of each bank too");
+    for (int slice = 0; slice < SLICES; slice++) begin
+      foreach (walk_sets[i]) begin
+        pages.push_back(make_page(slice, walk_sets[i], 7000));
+      end
+    end
+    write_pages(pages, 1);
+    drain();
+    core_reset(20);
+    wait_ready();
+    read_pages(pages, 1);
+    drain();
+    foreach (pages[i]) begin
+      expect_count($sformatf("fetches of %s across rst_n", page_text(pages[i])), fetches_of(pages[i]), 2);
+    end
 
     busy_knobs();
     page_pool(pool, 4, 2, 120, 10);
@@ -953,6 +1250,7 @@ module pcm_tb;
       drain();
       quiet_knobs();
     end
+    capacity_check();
   endtask
 
   // Old responses delivered after rst_n by a misbehaving east side
@@ -1022,6 +1320,7 @@ module pcm_tb;
     wait_ready();
     random_traffic(100, pool, 30, 8);
     drain(40000);
+    capacity_check();
   endtask
 
   // hresetn alone in mid-traffic, and AHB transfers right after it
@@ -1242,6 +1541,32 @@ module pcm_tb;
     wait_alarm(1'b1);
     ahb_write(REG_OT_THRESHOLD, 32'h300);
     wait_alarm(1'b0);
+
+    note("a core reset clears the reading, and the first value after it is a new reading");
+    sensor_stimulus_pkg::temperature_code = 32'h1a5;
+    sensor_stimulus_pkg::voltage_code = 32'h0c3;
+    wait_register(REG_SENSOR, 32'h00c3_01a5, 32'h03ff_03ff, "SENSOR before a core reset", 200);
+    fork
+      core_reset(20);
+      begin
+        wait_cycles(4);
+        sensor_stimulus_pkg::temperature_code = 32'h2b6;
+        sensor_stimulus_pkg::voltage_code = 32'h0d4;
+      end
+    join
+    begin
+      logic [31:0] value = '0;
+      int reads = 0;
+      while ((value & 32'h03ff_03ff) == 0 && reads < 400) begin
+        ahb_read(REG_SENSOR, value);
+        reads++;
+      end
+      if ((value & 32'h03ff_03ff) != 32'h00d4_02b6) begin
+        report_error($sformatf("first SENSOR value after a core reset is %h, expected the new reading 00d4_02b6",
+                               value));
+      end
+    end
+    wait_ready();
     sensor_stimulus_pkg::temperature_code = 0;
   endtask
 
@@ -1283,6 +1608,7 @@ module pcm_tb;
     end
     drain(80000);
     note($sformatf("stress: %0d fetches, %0d evictions", fetches_seen, evictions_seen));
+    capacity_check();
   endtask
 
   // Uncontended hit and read return latencies
@@ -1408,11 +1734,14 @@ module pcm_tb;
 
   // Directed cases from files, one command a line. A page is written slice.set.tag in decimal, a line number in
   // decimal and byte enables in hex:
-  //   read PAGE LINE, write PAGE LINE [BE]       queue a request (write data is random)
+  //   read PAGE LINE [COUNT]                     queue COUNT reads of consecutive lines
+  //   write PAGE LINE [BE [COUNT]]               the same for writes (write data is random)
   //   hold PAGE, release PAGE                    hold or release the flash completions of the page
   //   wait_fetch PAGE [N], wait_evict PAGE [N]   wait until N fetches or evictions of the page were accepted
   //   expect_fetches PAGE N, expect_evictions PAGE N
-  //   idle CYCLES, drain, reset, dram_stall 0|1
+  //   expect_fetch PAGE WAY ENTRY                the latest fetch of the page went to this way and entry
+  //   expect_eviction PAGE WAY ENTRY             the same for an eviction, where entry -1 is the highest
+  //   idle CYCLES, drain, reset, dram_stall 0|1, flash_stall 0|1
   //   flash_latency MIN [MAX], dram_latency MIN [MAX]
   // Lines starting with # are comments. Every case ends with a drain.
   task automatic run_case_file(string path);
@@ -1422,6 +1751,7 @@ module pcm_tb;
     string command;
     int line_number = 0;
     int number;
+    int count;
     int slice;
     int set;
     int tag;
@@ -1455,16 +1785,33 @@ module pcm_tb;
       if (words.size() > 3) begin
         void'($sscanf(words[3], "%h", be));
       end
+      count = 1;
+      if (command inside {"read", "expect_fetch", "expect_eviction"} && words.size() > 3) begin
+        void'($sscanf(words[3], "%d", count));
+      end else if (words.size() > 4) begin
+        void'($sscanf(words[4], "%d", count));
+      end
       if (page_given) begin
         page = make_page(slice, set, tag);
       end else if (command inside {"read", "write", "hold", "release", "wait_fetch", "wait_evict", "expect_fetches",
-                                   "expect_evictions"}) begin
+                                   "expect_evictions", "expect_fetch", "expect_eviction"}) begin
         report_error($sformatf("%s:%0d: %s needs a page as slice.set.tag", path, line_number, command));
         continue;
       end
       case (command)
-        "read": void'(send_read(page, number));
-        "write": void'(send_write(page, number, be));
+        "read": begin
+          for (int i = 0; i < count; i++) begin
+            void'(send_read(page, (number + i) % 64));
+          end
+        end
+        "write": begin
+          for (int i = 0; i < count; i++) begin
+            void'(send_write(page, (number + i) % 64, be));
+          end
+        end
+        "expect_fetch": expect_flash(0, page, number, count, $sformatf("%s:%0d", path, line_number));
+        "expect_eviction": expect_flash(1, page, number, count < 0 ? MSHR_ENTRIES + count : count,
+                                        $sformatf("%s:%0d", path, line_number));
         "hold": flash_hold[page] = 1;
         "release": flash_hold.delete(page);
         "wait_fetch": wait_fetch(page, words.size() > 2 ? number : 1);
@@ -1485,6 +1832,9 @@ module pcm_tb;
         "dram_stall": begin
           dram_stall = words.size() > 1 && words[1] != "0";
         end
+        "flash_stall": begin
+          flash_stall = words.size() > 1 && words[1] != "0";
+        end
         "flash_latency": begin
           void'($sscanf(words[words.size() > 1 ? 1 : 0], "%d", flash_latency_min));
           flash_latency_max = number > flash_latency_min ? number : flash_latency_min;
@@ -1499,6 +1849,7 @@ module pcm_tb;
     $fclose(file);
     flash_hold.delete();
     dram_stall = 0;
+    flash_stall = 0;
     drain();
   endtask
 

@@ -115,6 +115,8 @@ package pcm_tb_pkg;
   int                 fetch_count[bit [PAGE_BITS-1:0]];
   int                 evict_count[bit [PAGE_BITS-1:0]];
   bit                 flash_hold[bit [PAGE_BITS-1:0]];
+  bit [FLASH_BITS-1:0] last_fetch_word[bit [PAGE_BITS-1:0]];
+  bit [FLASH_BITS-1:0] last_evict_word[bit [PAGE_BITS-1:0]];
 
   // Random numbers from the bench's own generator, so that a seed repeats a run
   bit [63:0] random_state = 64'h0123_4567_89ab_cdef;
@@ -478,9 +480,11 @@ package pcm_tb_pkg;
     if (evict) begin
       evictions_seen++;
       evict_count[page] = evict_count.exists(page) ? evict_count[page] + 1 : 1;
+      last_evict_word[page] = word;
     end else begin
       fetches_seen++;
       fetch_count[page] = fetch_count.exists(page) ? fetch_count[page] + 1 : 1;
+      last_fetch_word[page] = word;
     end
 
     // Copy the frame to NAND as the back-end reads it
@@ -547,6 +551,22 @@ package pcm_tb_pkg;
     end else begin
       fetch_outstanding[page] = 0;
     end
+  endfunction
+
+  // Tree-PLRU of one set, with the root in bit 0, the halves in bits 2:1 and the pairs in bits 6:3
+  function automatic bit [WAYS-2:0] plru_touch(bit [WAYS-2:0] bits, int way);
+    bit [WAY_BITS-1:0] index = WAY_BITS'(way);
+    bits[0] = !index[2];
+    bits[1 + int'(index[2])] = !index[1];
+    bits[3 + int'(index[2:1])] = !index[0];
+    return bits;
+  endfunction
+
+  function automatic int plru_victim(bit [WAYS-2:0] bits);
+    bit upper = bits[0];
+    bit half = bits[1 + int'(upper)];
+    bit pair = bits[3 + int'({upper, half})];
+    return int'({upper, half, pair});
   endfunction
 
   // Core reset released: the cache content is gone, and the host sees NAND
