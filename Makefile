@@ -4,13 +4,16 @@ LEVELS := pcm_slice pcm_missbuf pcm_top
 PARTITIONS := pcm_slice pcm_missbuf
 SIGNOFF_CORES ?= 4
 
+# Installed open flow, for the kit's views
+export FLOW_HOME ?= /opt/orfs/flow
+
 .PHONY: all lint bench model model-faults early signoff-quick ci-function ci-flow
 
 all: $(addprefix place-,$(LEVELS))
 
 include tools/synthesis.mk
 include tools/layout.mk
--include tools/simulation.mk
+include tools/simulation.mk
 
 # Lint the whole design
 lint:
@@ -37,13 +40,19 @@ early-pcm_missbuf: build/pcm_missbuf/synth/pcm_missbuf.v
 early-pcm_top: build/pcm_top/synth/pcm_top.v
 	signoff run signoff/pcm_top.toml --early $< --out build/signoff/early-pcm_top -j $(SIGNOFF_CORES)
 
-# Continuous integration: the functional checks of every level
-ci-function:
+# Continuous integration: the functional checks of every level, side by side
+ci-function: $(addprefix ci-function-,$(LEVELS))
 	signoff lock
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,mutants \
-	    --out build/signoff/ci-$$level -j $(SIGNOFF_CORES) || exit 1; \
-	done
+
+define ci_function_level
+.PHONY: ci-function-$(1)
+ci-function-$(1):
+	signoff run signoff/$(1).toml --only lock,design,bench,mutants \
+	  --out build/signoff/ci-$(1) -j $$(SIGNOFF_CORES) > build/ci-function-$(1).log 2>&1 \
+	  || { cat build/ci-function-$(1).log; exit 1; }
+	tail -n 6 build/ci-function-$(1).log
+endef
+$(foreach level,$(LEVELS),$(eval $(call ci_function_level,$(level))))
 
 # Continuous integration: the slice through placement, its netlist proved
 # against the RTL, and every level's constraints judged before routing
