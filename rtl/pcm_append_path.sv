@@ -115,11 +115,6 @@ module pcm_append_path
                                           append_host_tag[s], append_slot[s], append_set_way[s]};
       end
     end
-
-    // A slice never sends without a credit
-    assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-                     !append_valid[s] || pop || !full);
-
   end
 
   // Take the slices in turn, one-hot

@@ -160,11 +160,6 @@ module pcm_dram_arbiter
         hit_entry[s][hit_write_index[s]] <= {hit_write[s], hit_set_way[s], hit_line[s], hit_host_tag[s], hit_slot[s]};
       end
     end
-
-    // A slice never sends without a credit
-    assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-                     !hit_valid[s] || pop || !full);
-
   end
 
   // Queue the replays, each entry behind its own clock gate

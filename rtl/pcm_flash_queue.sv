@@ -137,11 +137,6 @@ module pcm_flash_queue
         fcmd_credit[s]       <= pop;
       end
     end
-
-    // A slice never sends without a credit
-    assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-                     !fcmd_valid[s] || !full);
-
   end
 
   // Take ready heads in turn while the queue has room

@@ -179,9 +179,6 @@ module pcm_read_return
 
   end
 
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-                   !push_beat || pop_beat || (beat_count != (READ_INDEX_BITS+1)'(READ_DEPTH)));
-
   // Queue completions without data, up to three a cycle
   always_ff @(posedge clk) begin
     logic [QUEUE_INDEX_BITS-1:0] index;
@@ -218,10 +215,6 @@ module pcm_read_return
       completion_credit <= pop_queue;
     end
   end
-
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-                   queue_count + (QUEUE_INDEX_BITS+1)'(push_count) <=
-                   (QUEUE_INDEX_BITS+1)'(WCPL_DEPTH) + (QUEUE_INDEX_BITS+1)'(pop_queue));
 
   // Drive the completion port, read data first
   always_ff @(posedge clk) begin

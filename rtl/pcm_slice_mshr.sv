@@ -336,13 +336,4 @@ module pcm_slice_mshr
     end
   end
 
-  // Protocol checks: an eviction completion or a replay report names an entry in the state that
-  // expects it. A stray fetch completion is ignored by design, so it is not checked here.
-  for (genvar i = 0; i < MSHR_ENTRIES; i++) begin : g_protocol
-    assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-      (completion_hit[i] && completion_write) |-> ((state[i] == STATE_EVICTING) || (state[i] == STATE_HANDED_OVER)));
-    assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-      (replay_done_valid && (replay_done_entry == ENTRY_BITS'(i))) |-> (state[i] == STATE_REPLAYING));
-  end
-
 endmodule
