@@ -24,8 +24,19 @@ module pcm_tb;
   // Clocks, resets and test inputs
   logic clk = 1'b0;
   logic hclk = 1'b0;
-  logic rst_n = 1'b0;
-  logic hresetn = 1'b0;
+  logic rst_n;
+  logic hresetn;
+
+  // Assert both resets 1 ps after the start, so that the asynchronous clears see a falling edge
+  // whatever value a random start gives them
+  initial begin
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+    #0.001;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+  end
+
   logic scan_en = 1'b0;
   logic scan_mode = 1'b0;
   logic [SCAN_CHAINS-1:0] scan_in = '0;

@@ -136,7 +136,7 @@ module pcm_tb_dram
     presented <= presenting;
     dram_rd_tag <= presenting ? current.tag : '0;
     dram_rd_data <= presenting ? current.data : '0;
-    dram_cmd_ready <= !dram_stall && chance(dram_cmd_ready_percent);
+    dram_cmd_ready <= (!dram_stall && chance(dram_cmd_ready_percent)) && rst_n;
     dram_busy = pending.size() + int'(presenting);
   end
 

@@ -142,7 +142,7 @@ module pcm_tb_flash
     end
     presented <= presenting;
     flash_cpl_data <= presenting ? current.completion : '0;
-    flash_cmd_ready <= !flash_stall && chance(flash_cmd_ready_percent);
+    flash_cmd_ready <= (!flash_stall && chance(flash_cmd_ready_percent)) && rst_n;
     flash_busy = pending.size() + int'(presenting);
   end
 

@@ -100,7 +100,7 @@ module pcm_tb_host
     cxl_req_tag <= current.tag;
     cxl_req_data <= current.data;
     cxl_req_be <= current.be;
-    cxl_cpl_ready <= !cpl_stall && chance(cpl_ready_percent);
+    cxl_cpl_ready <= (!cpl_stall && chance(cpl_ready_percent)) && rst_n;
     host_busy = host_queue.size() + int'(presenting);
   end
 
