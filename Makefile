@@ -7,7 +7,7 @@ SIGNOFF_CORES ?= 4
 # Installed open flow, for the kit's views
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all lint bench model model-faults early signoff-quick ci-function ci-flow
+.PHONY: all lint bench model model-faults early signoff-quick ci-function ci-flow picture
 
 all: $(addprefix place-,$(LEVELS))
 
@@ -62,3 +62,8 @@ ci-flow:
 	$(MAKE) check-floorplan-pcm_slice
 	$(MAKE) eqcheck-pcm_slice EQ_NETLIST=build/pcm_slice/layout/detail_place.v
 	$(MAKE) early
+
+# Layout picture of the routed top level, committed as doc/layout.png
+picture: build/pcm_top/final/pcm_top.def build/pcm_slice/final/pcm_slice.lef build/pcm_missbuf/final/pcm_missbuf.lef
+	PICTURE_DEF=$< PICTURE_LEFS="$(filter %.lef,$^)" PICTURE_PNG=doc/layout.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl

@@ -2,28 +2,31 @@
 
 source flow/settings.tcl
 source flow/load.tcl
-read_db $layout_dir/detail_place.odb
+set final_dir build/$level/final
+read_db $final_dir/$level.odb
 
 # Read the constraints without their driving cells, which the timing model
 # would count into every arc
 set file [open $sdc_file]
 set lines [split [read $file] \n]
 close $file
-set sdc_file $layout_dir/abstract_$corner.sdc
+set sdc_file $final_dir/abstract_$corner.sdc
 set file [open $sdc_file w]
 puts $file [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell}] \n]
 close $file
+set ::clock_tree_built 1
 source flow/constraints.tcl
+set_propagated_clock [all_clocks]
 
 # Block every layer that the partition uses, pins and supply straps apart,
 # once, with the slow corner's views
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $layout_dir/$level.lef
+  write_abstract_lef -bloat_occupied_layers $final_dir/$level.lef
 }
 
-# Write the timing view of this session's corner
-estimate_parasitics -placement
-write_timing_model -library_name ${level}_$corner $layout_dir/${level}_$corner.lib
+# Write the timing view of this session's corner from the extracted wires
+read_spef $final_dir/$level.spef
+write_timing_model -library_name ${level}_$corner $final_dir/${level}_$corner.lib
 puts "abstract: timing view of $level at $corner written"
 
 if {$corner eq "SS"} {

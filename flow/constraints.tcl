@@ -4,6 +4,11 @@
 # matches nothing only warns
 tee -variable sdc_messages [list read_sdc $sdc_file]
 set sdc_warnings [lsearch -all -inline -regexp [split $sdc_messages \n] {WARNING|ERROR|Warning|Error}]
+
+# Leave out two notes that the port budgets print when they time the built
+# tree: the fast library's on the XOR cells' arcs, and the partition
+# models' on scan_en, which the case analysis holds
+set sdc_warnings [lsearch -all -inline -not -regexp $sdc_warnings {STA-1122|STA-3793}]
 if {[llength $sdc_warnings] > 0} {
   puts "FAIL constraints: [llength $sdc_warnings] warnings in $sdc_file"
   puts [join $sdc_warnings \n]

@@ -8,19 +8,33 @@ foreach macro $kit_macros {
   read_lef $platform_dir/lef/$macro.lef
 }
 read_lef $sensor_lef
-
-foreach lib $cell_libs {
-  read_liberty $lib
-}
-foreach macro $kit_macros {
-  read_liberty $lib_dir/$macro.lib
-}
-read_liberty $sensor_lib
-
-# Add hardened partitions
 if {[info exists block_levels]} {
   foreach block $block_levels {
-    read_lef build/$block/layout/$block.lef
-    read_liberty build/$block/layout/${block}_$corner.lib
+    read_lef build/$block/final/$block.lef
+  }
+}
+
+# Read the libraries of each corner of the session
+set corner_option {}
+if {[llength $timing_corners] > 1} {
+  define_corners {*}$timing_corners
+}
+foreach timing_corner $timing_corners {
+  if {[llength $timing_corners] > 1} {
+    set corner_option [list -corner $timing_corner]
+  }
+  foreach lib [corner_libs $timing_corner] {
+    read_liberty {*}$corner_option $lib
+  }
+  foreach macro $kit_macros {
+    read_liberty {*}$corner_option $lib_dir/$macro.lib
+  }
+  read_liberty {*}$corner_option views/sensor/pcm_thermal_sensor_${timing_corner}.lib
+
+  # Add hardened partitions
+  if {[info exists block_levels]} {
+    foreach block $block_levels {
+      read_liberty {*}$corner_option build/$block/final/${block}_$timing_corner.lib
+    }
   }
 }

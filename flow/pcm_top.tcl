@@ -62,3 +62,10 @@ set region_units {
   }
 }
 set region_ports {west {cxl_*} east {dram_* flash_*}}
+
+# Clock tree
+# The sensor takes enable with 0.5 ns of hold, which a chain of the kit's
+# hold-delay cells gives
+set sensor_enable_pin u_sensor/enable
+set sensor_delay_cell HB4xp67_ASAP7_75t_R
+set sensor_delay_limit 20

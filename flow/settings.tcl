@@ -18,17 +18,26 @@ set tap_master TAPCELL_ASAP7_75t_R
 set flavors {R L SL}
 set flavor_names {R RVT L LVT SL SLVT}
 
-# Libraries at the slow corner, or at the one that CORNER names (TT, FF).
-# Take the oldest release of a group, the one that every corner has.
+# Cell libraries of a corner (SS, TT, FF). Take the oldest release of a
+# group, the one that every corner has.
+proc corner_libs {corner} {
+  global flavor_names lib_dir
+  set libs {}
+  foreach {flavor vt} $flavor_names {
+    foreach group {AO INVBUF OA SIMPLE} {
+      lappend libs [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]] 0]
+    }
+    lappend libs $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  return $libs
+}
+
+# Time at the slow corner, or at the one that CORNER names. A stage that
+# repairs hold sets timing_corners to both the slow and the fast corner.
 set corner SS
 if {[info exists ::env(CORNER)]} { set corner $::env(CORNER) }
-set cell_libs {}
-foreach {flavor vt} $flavor_names {
-  foreach group {AO INVBUF OA SIMPLE} {
-    lappend cell_libs [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]] 0]
-  }
-  lappend cell_libs $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-}
+set timing_corners [list $corner]
+set cell_libs [corner_libs $corner]
 
 # Memories and black boxes
 set kit_macros {fakeram_256x64 fakeram_256x128 fakeram7_256x34 fakeregfile_64x64}
@@ -54,6 +63,29 @@ set scan_enable_delay 6000
 
 # Taps, closer than the 30 um that the kit allows
 set tap_distance 20.0
+
+# Clock tree cells. LVT buffers keep the insertion delay, and with it
+# the derated share of the tree, short.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set memory_gate_cell ICGx3_ASAP7_75t_R
+
+# Ports that get a buffer of their own before the tree, clocks and scan_en
+# apart, which have trees
+set port_buffer BUFx4_ASAP7_75t_R
+set unbuffered_ports {clk hclk scan_en}
+
+# Repair margins after the tree (ps). A partition keeps a few ps of hold
+# in hand, because flat timing reads its hold 4 to 6 ps worse than alone.
+set setup_margin 5
+set hold_margin 10
+
+# Routing, which starts only within this setup slack (ps) at global route
+set route_setup_floor -100.0
+set filler_cells {}
+foreach flavor $flavors {
+  lappend filler_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
 
 # Placement grid of a partition in the top, so that its rows and its M3
 # and M5 tracks stay on the top's grid in both row orientations

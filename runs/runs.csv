@@ -16,3 +16,23 @@ layout-9,pcm_top,detail_place,73.4,0.0,-6.4,n/a,n/a,86407,final flow of this rec
 layout-9,pcm_top,global_route,23.6,0.0,n/a,0,n/a,86407,tightest gcell 119% at (298.7 107.2); 3.0% of the die above 100%
 layout-10,pcm_top,detail_place,48.0,0.0,-6.5,n/a,n/a,n/a,spine region kept short of the corner of slice 3; reverted
 layout-10,pcm_top,global_route,42.8,0.0,n/a,0,n/a,n/a,tightest gcell still 119% (now at 152.8 103.7); 3.1% of the die above 100%; reverted
+route-1,pcm_slice,clock_tree,-0.9,-0.9,9.9,n/a,n/a,7173.5,memory clock gates left where placed; PLRU file clocked 430.8 ps at SS against 72.5 at its registers; 2033 hold buffers
+route-2,pcm_slice,clock_tree,34.8,0.0,10.4,n/a,n/a,7061.6,memory clock gates moved to their clock pins as ICGx3; 85 ports buffered; SS and FF
+route-2,pcm_slice,global_route,56.5,0.0,10.6,0,n/a,7092.1,after repair on the global routes (4.9 ps before); tightest gcell 116%
+route-2,pcm_slice,route,76.9,0.0,12.6,0,0,7103.5,extracted; hold repaired after detailed routing and routed again; filled
+route-2,pcm_slice,final,76.9,0.0,12.6,0,0,7103.5,SS and FF in one session with the SPEF
+route-2,pcm_missbuf,clock_tree,28.5,0.0,8.3,n/a,n/a,10939.1,638 ports buffered; memory clock gates at their pins
+route-2,pcm_missbuf,global_route,51.9,0.0,10.5,0,n/a,11013.8,after repair on the global routes (-21.4 ps before); tightest gcell 117%
+route-2,pcm_missbuf,route,79.3,0.0,11.8,0,0,11081.2,extracted; hold repaired after detailed routing and routed again; filled
+route-2,pcm_missbuf,final,79.3,0.0,11.8,0,0,11081.2,SS and FF in one session with the SPEF
+signoff-1,pcm_slice,signoff,137.4,n/a,12.7,n/a,0,7102.5,whole run on the layout before output ports were buffered; FAIL: bench and coverage (two RTL assertions since dropped); gatesim; record
+signoff-1,pcm_missbuf,signoff,90.3,n/a,11.3,n/a,0,11081.2,whole run on route-2; FAIL: gatesim; record
+route-2,pcm_top,clock_tree,-68.6,-386.7,-271.5,n/a,n/a,87057.6,setup misses on hclk scan paths; clk registers 267.8 to 586.4 ps of latency; sensor enable +17.5 ps behind 2 HB4 cells
+route-2,pcm_top,global_route,-35.0,-78.7,-281.4,0,n/a,89933.1,slew and load repair on global routes added 27525 buffers against coupling over the partitions; 103000 cells
+route-2,pcm_top,route,n/a,n/a,n/a,0,1562,89933.1,stopped in the ninth detailed routing pass after 24 minutes
+route-3,pcm_top,global_route,-15.4,-15.4,-280.2,0,n/a,87843.4,no slew and load repair on global routes; 76408 cells; clk +2.1 ps
+route-3,pcm_top,route,17.0,0.0,-255.4,0,0,88368.0,hold repair after routing added 6030 buffers and left the divider-to-SI path open
+route-3,pcm_top,final,17.0,0.0,-255.4,0,0,88368.0,82438 cells; SS and FF in one session with the SPEF
+se-1,pcm_slice,signoff,137.4,n/a,12.7,n/a,n/a,7102.5,slack and electrical only; pass after port buffers and ICGx3 memory gates (before: SRAM gate slew 0.392 ns; 9 ports without buffer)
+se-1,pcm_missbuf,signoff,90.3,n/a,11.3,n/a,n/a,11081.2,slack and electrical only; pass after output port buffers (before: scan_out[5:7] driven by flops)
+se-1,pcm_top,signoff,21.1,n/a,-258.7,n/a,n/a,88368.0,slack electrical and crossings on route-3; FAIL: hold divider to scan SI; scan_mode slew 0.381 ns; one unlisted crossing to scan_out[62]

@@ -10,8 +10,8 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_256x34 fakeregfile_64x64}
   read_lef $platform_dir/lef/$macro.lef
 }
 read_lef views/sensor/pcm_thermal_sensor.lef
-foreach partition {pcm_slice pcm_missbuf} {
-  read_lef $::env(PICTURE_VIEWS)/$partition.lef
+foreach partition_lef $::env(PICTURE_LEFS) {
+  read_lef $partition_lef
 }
 read_def $::env(PICTURE_DEF)
 

@@ -38,6 +38,8 @@ model = ["models/fakeram7_256x34.v"]
 
 [[macro]]
 name = "pcm_thermal_sensor"
+lef = "views/sensor/pcm_thermal_sensor.lef"
+lib = { slow = "views/sensor/pcm_thermal_sensor_SS.lib", typical = "views/sensor/pcm_thermal_sensor_TT.lib", fast = "views/sensor/pcm_thermal_sensor_FF.lib" }
 model = ["tb/sensor_stimulus_pkg.sv", "models/pcm_thermal_sensor.sv"]
 
 # Partition ports, 40% of the period inside the partition in each mode

@@ -50,8 +50,69 @@ modes = ["func"]
 input_ns = [0.0, 0.25]
 output_ns = [0.0, 0.25]
 
+# Hardened partitions, with the views that their own final layouts wrote
 [[macro]]
 name = "pcm_slice"
+lef = "build/pcm_slice/final/pcm_slice.lef"
+gds = "build/pcm_slice/final/pcm_slice.gds"
+lib = { slow = "build/pcm_slice/final/pcm_slice_SS.lib", typical = "build/pcm_slice/final/pcm_slice_TT.lib", fast = "build/pcm_slice/final/pcm_slice_FF.lib" }
+report = "build/signoff/full-pcm_slice/report.json"
 
 [[macro]]
 name = "pcm_missbuf"
+lef = "build/pcm_missbuf/final/pcm_missbuf.lef"
+gds = "build/pcm_missbuf/final/pcm_missbuf.gds"
+lib = { slow = "build/pcm_missbuf/final/pcm_missbuf_SS.lib", typical = "build/pcm_missbuf/final/pcm_missbuf_TT.lib", fast = "build/pcm_missbuf/final/pcm_missbuf_FF.lib" }
+report = "build/signoff/full-pcm_missbuf/report.json"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released through the reset synchronizers on clk and clk_sensor"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+modes = ["func"]
+reason = "hresetn is asserted asynchronously and released through the reset synchronizer on hclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_reset.retime_stage*"]
+to = ["u_ahb_reset_core.first_stage*"]
+reason = "the released AHB reset enters clk through the two-flop synchronizer u_ahb_reset_core"
+
+# AHB handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_registers.request$*"]
+reason = "request level of the four-phase handshake, into clk through u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_registers.acknowledge$*"]
+reason = "acknowledge level of the four-phase handshake, into hclk through u_acknowledge_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_busy$*", "u_sensor_interface.reading_valid$*", "u_sensor_interface.alarm_status$*"]
+reason = "busy, valid and alarm levels into hclk bit by bit; each bit is read alone"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_registers.request_control*", "u_ahb_registers.request_threshold*", "u_ahb_registers.request_clear*"]
+reason = "loaded on hclk only while no request is out and captured on clk behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_registers.answer_*"]
+reason = "loaded on clk with the acknowledge and captured on hclk behind the synchronized acknowledge"
+
+# Scan outputs of the hclk chains
+[[crossing]]
+scheme = "static"
+from = ["u_ahb_registers.bus_offset*"]
+to = ["scan_out*"]
+reason = "the last flop of an hclk scan chain drives its scan_out port, which the functional SDC times on clk; its value is read only in scan shift, where one clock runs every chain"

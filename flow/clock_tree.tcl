@@ -1,0 +1,176 @@
+# Clock tree
+
+source flow/settings.tcl
+set timing_corners {SS FF}
+source flow/load.tcl
+read_db $layout_dir/detail_place.odb
+source flow/constraints.tcl
+
+set block [ord::get_db_block]
+
+# Estimate clock wires on M5, where the tree is routed, rather than with
+# the platform's mean of all layers
+set_wire_rc -clock -layer M5
+
+# Put a buffer between each data port and the logic it meets, so that no
+# gate's or register's pin is the port itself
+set port_buffers {}
+foreach port [get_ports] {
+  set name [get_name $port]
+  if {$name in $unbuffered_ports} { continue }
+  set net [get_nets -quiet -of_objects $port]
+  if {$net eq ""} { continue }
+  set direction [expr {[get_property $port direction] eq "input" ? "input" : "output"}]
+  set direct 0
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == $direction"] {
+    set master [get_lib_cells -of_objects [get_cells -of_objects $pin]]
+    if {![get_property $master is_buffer] && ![get_property $master is_inverter]} {
+      set direct 1
+    }
+  }
+  if {$direct} {
+    lappend port_buffers [insert_buffer -net [get_name $net] -buffer_cell $port_buffer \
+      -buffer_name port_buffer -net_name port_buffer]
+  }
+}
+if {[llength $port_buffers] > 0} {
+  set_dont_touch $port_buffers
+}
+puts "clock tree: [llength $port_buffers] ports buffered"
+
+# Move each memory's clock gate beside the memory's clock pin, and give it
+# a stronger gate. The placer puts the gate near its enable logic, and the
+# weak gate then drives tens of microns of clock wire (430 ps into the
+# PLRU file at SS).
+set dbu [$block getDbUnitsPerMicron]
+set gate_master [[ord::get_db] findMaster $memory_gate_cell]
+set memory_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $kit_macros} { continue }
+  foreach pin_name {clk rclk wclk} {
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { continue }
+    set net [$iterm getNet]
+    lappend memory_clock_pins $iterm $net
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match {ICG*} [[[$driver getInst] getMaster] getName]]} { continue }
+    set gate [$driver getInst]
+    set pin_box [$iterm getBBox]
+    set macro_box [$inst getBBox]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set clearance [expr {round(($macro_halo + 1.0) * $dbu)}]
+    if {[$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax]} {
+      set x [expr {[$macro_box xMin] - $clearance - [[$gate getMaster] getWidth]}]
+    } else {
+      set x [expr {[$macro_box xMax] + $clearance}]
+    }
+    $gate swapMaster $gate_master
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+  }
+}
+detailed_placement
+
+# Take the memories' clock pins off their gated nets while the tree is
+# built. The tree builder would put them on a macro tree of their own,
+# clocked well before the registers, and pay for that in hold buffers.
+foreach {iterm net} $memory_clock_pins {
+  $iterm disconnect
+}
+puts "clock tree: [expr {[llength $memory_clock_pins] / 2}] memory clock pins held off the tree"
+
+# Build every clock's tree. The top's partitions are sinks whose clock
+# tree delay comes from their timing views, so the trunk is balanced
+# against each partition's own insertion delay.
+set cts_options {}
+if {[info exists ::env(CTS_ARGS)]} { set cts_options $::env(CTS_ARGS) }
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$cts_options
+
+# Hang the memories' clock pins back on their clock gates, which are
+# leaves of the register tree
+foreach {iterm net} $memory_clock_pins {
+  $iterm connect $net
+}
+
+# Give a clock a buffer where the tree builder left its few registers on
+# a bare net, such as the sensor clock behind its mux, since sign-off asks
+# for a built tree
+set tree_cells {BUF* INV* ICG*}
+foreach clock [all_clocks] {
+  set bare {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [get_name $net] in $bare} { continue }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    set tree_cell 0
+    if {$driver ne ""} {
+      set master [get_property [get_cells -of_objects $driver] ref_name]
+      foreach pattern $tree_cells {
+        if {[string match $pattern $master]} { set tree_cell 1 }
+      }
+    }
+    if {!$tree_cell} {
+      lappend bare [get_name $net]
+    }
+  }
+  foreach net $bare {
+    set name [get_name $clock]
+    insert_buffer -net $net -buffer_cell $clock_root_buffer \
+      -buffer_name clock_root_$name -net_name clock_root_$name
+    puts "clock tree: $net of $name had no tree, a $clock_root_buffer now drives its registers"
+  }
+}
+
+# Time the ports against the built tree
+set ::clock_tree_built 1
+source flow/constraints.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Report the tree before repair
+report_clock_skew -digits 1
+report_clock_latency -digits 1
+
+# Delay the sensor's enable, which needs 0.5 ns of hold, with a chain of
+# delay cells ahead of hold repair, which would string many buffers there.
+# The cells are kept from later repairs, which would size them down.
+if {[info exists sensor_enable_pin]} {
+  set enable_pin [get_pins $sensor_enable_pin]
+  unset_dont_use $sensor_delay_cell
+  set delay_cells {}
+  for {set count 0} {$count < $sensor_delay_limit} {incr count} {
+    set path [lindex [find_timing_paths -to $enable_pin -path_delay min] 0]
+    set slack [get_property $path slack]
+    if {$slack >= $hold_margin} { break }
+    set cell [insert_buffer -load_pins $enable_pin -buffer_cell $sensor_delay_cell \
+      -buffer_name sensor_enable_delay -net_name sensor_enable_delay]
+    lappend delay_cells $cell
+    estimate_parasitics -placement
+  }
+  set path [lindex [find_timing_paths -to $enable_pin -path_delay min] 0]
+  puts [format "clock tree: sensor enable hold slack %.1f ps behind %d delay cells" \
+    [get_property $path slack] [llength $delay_cells]]
+  if {[llength $delay_cells] > 0} {
+    set_dont_touch $delay_cells
+  }
+  set_dont_use $sensor_delay_cell
+}
+
+# Repair slews, then setup, then hold at both corners
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+optimize_mirroring
+if {[catch {check_placement -verbose} message]} {
+  puts "FAIL placement: $message"
+  exit 1
+}
+
+# Report timing at both corners
+estimate_parasitics -placement
+source flow/report_timing.tcl
+report_stage_timing clock_tree
+
+write_db $layout_dir/clock_tree.odb
+write_def $layout_dir/clock_tree.def
