@@ -21,21 +21,34 @@ LAYOUT_scan := flow/scan_replace.tcl flow/scan_cells.tcl
 LAYOUT_power := flow/power.tcl flow/top_power.tcl signoff/pcm_top.bumps.toml
 LAYOUT_global_place := flow/global_place.tcl flow/scan_stitch.tcl flow/top_regions.tcl
 LAYOUT_detail_place := flow/detail_place.tcl
+LAYOUT_clock_tree := flow/clock_tree.tcl flow/report_timing.tcl
+LAYOUT_route := flow/route.tcl flow/report_timing.tcl
+LAYOUT_final := flow/finish.tcl flow/report_timing.tcl
 LAYOUT_abstract := flow/abstract.tcl
 
 # Stage order and the script that runs each stage
-LAYOUT_STAGES := floorplan scan power global_place detail_place abstract
+LAYOUT_STAGES := floorplan scan power global_place detail_place clock_tree route final abstract
 LAYOUT_SCRIPT_floorplan := floorplan
 LAYOUT_SCRIPT_scan := scan_replace
 LAYOUT_SCRIPT_power := power
 LAYOUT_SCRIPT_global_place := global_place
 LAYOUT_SCRIPT_detail_place := detail_place
+LAYOUT_SCRIPT_clock_tree := clock_tree
+LAYOUT_SCRIPT_route := route
+LAYOUT_SCRIPT_final := finish
 LAYOUT_SCRIPT_abstract := abstract
 LAYOUT_PREVIOUS_scan := floorplan
 LAYOUT_PREVIOUS_power := scan
 LAYOUT_PREVIOUS_global_place := power
 LAYOUT_PREVIOUS_detail_place := global_place
-LAYOUT_PREVIOUS_abstract := detail_place
+LAYOUT_PREVIOUS_clock_tree := detail_place
+LAYOUT_PREVIOUS_route := clock_tree
+LAYOUT_PREVIOUS_final := route
+LAYOUT_PREVIOUS_abstract := final
+
+# Options of the tree builder: its skew bound (ps), which also keeps it
+# from spending skew on timing at the port registers
+LAYOUT_ENV_clock_tree := CTS_ARGS="-max_skew 30"
 
 # The slow corner's views come from the stage's own run, and each further
 # corner's timing view from a session of its own, because with several
@@ -58,9 +71,9 @@ $(LAYOUT_BUILD)/$(1)/layout/$(2).odb: $(LAYOUT_BUILD)/$(1)/layout/$(2).sha256 \
     $(if $(LAYOUT_PREVIOUS_$(2)),| $(LAYOUT_BUILD)/$(1)/layout/$(LAYOUT_PREVIOUS_$(2)).odb)
 	@echo "layout: $(1) $(2)"
 	@rm -f $$@
-	@LEVEL=$(1) $(LAYOUT_ROUTER) flow/$(LAYOUT_SCRIPT_$(2)).tcl > $$(@D)/$(2).log 2>&1 \
+	@LEVEL=$(1) $(LAYOUT_ENV_$(2)) $(LAYOUT_ROUTER) flow/$(LAYOUT_SCRIPT_$(2)).tcl > $$(@D)/$(2).log 2>&1 \
 	  || { grep -E 'FAIL|ERROR|Error' $$(@D)/$(2).log | tail -20; rm -f $$@; exit 1; }
-	@grep -E '^(floorplan|scan|power|macros|constraints|placement|abstract|worst slack|tns)' $$(@D)/$(2).log || true
+	@grep -E '^(floorplan|scan|power|macros|constraints|placement|clock.tree|global_route|route|final|abstract|worst slack|tns)' $$(@D)/$(2).log || true
 	@$(foreach corner,$(LAYOUT_CORNERS_$(2)),LEVEL=$(1) CORNER=$(corner) $(LAYOUT_ROUTER) flow/$(LAYOUT_SCRIPT_$(2)).tcl \
 	  > $$(@D)/$(2)_$(corner).log 2>&1 || { grep -E 'FAIL|ERROR|Error' $$(@D)/$(2)_$(corner).log | tail -20; rm -f $$@; exit 1; }; \
 	  grep -E '^abstract' $$(@D)/$(2)_$(corner).log;)
@@ -80,12 +93,41 @@ LAYOUT_FIRST_pcm_top := $(LAYOUT_BUILD)/pcm_top/synth/pcm_top.v \
 $(foreach level,$(LAYOUT_PARTITIONS),$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(level),$(stage)))))
 $(foreach stage,$(filter-out abstract,$(LAYOUT_STAGES)),$(eval $(call layout_stage,pcm_top,$(stage))))
 
+# GDS of a level, streamed from its final DEF with the kit's cells and,
+# at the top, the partitions' own GDS. The memories' views have no
+# layout, and the sensor is a black box.
+LAYOUT_KIT := $(FLOW_HOME)/platforms/asap7
+LAYOUT_CELL_LEFS := $(LAYOUT_KIT)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavor,R L SL,$(LAYOUT_KIT)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+  $(foreach macro,fakeram_256x64 fakeram_256x128 fakeram7_256x34 fakeregfile_64x64,$(LAYOUT_KIT)/lef/$(macro).lef) \
+  views/sensor/pcm_thermal_sensor.lef
+LAYOUT_CELL_GDS := $(foreach flavor,R L SL,$(LAYOUT_KIT)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+LAYOUT_EMPTY_CELLS := fake.*|pcm_thermal_sensor
+LAYOUT_BLOCKS_pcm_top := $(LAYOUT_PARTITIONS)
+
+define layout_gds
+$(LAYOUT_BUILD)/$(1)/final/$(1).gds: $(LAYOUT_BUILD)/$(1)/layout/final.odb flow/stream.py \
+    $(foreach block,$(LAYOUT_BLOCKS_$(1)),$(LAYOUT_BUILD)/$(block)/final/$(block).gds $(LAYOUT_BUILD)/$(block)/layout/abstract.odb)
+	@echo "layout: $(1) gds"
+	@$$(PYTHON_EXE) flow/stream.py --top $(1) --def $(LAYOUT_BUILD)/$(1)/final/$(1).def --out $$@ \
+	  --technology $(LAYOUT_KIT)/KLayout/asap7.lyt --empty '$(LAYOUT_EMPTY_CELLS)' \
+	  --lef $(LAYOUT_CELL_LEFS) $(foreach block,$(LAYOUT_BLOCKS_$(1)),$(LAYOUT_BUILD)/$(block)/final/$(block).lef) \
+	  --gds $(LAYOUT_CELL_GDS) --blocks $(foreach block,$(LAYOUT_BLOCKS_$(1)),$(LAYOUT_BUILD)/$(block)/final/$(block).gds) \
+	  > $(LAYOUT_BUILD)/$(1)/layout/gds.log 2>&1 || { tail -20 $(LAYOUT_BUILD)/$(1)/layout/gds.log; rm -f $$@; exit 1; }
+	@grep -E '^stream' $(LAYOUT_BUILD)/$(1)/layout/gds.log
+endef
+
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_gds,$(level))))
+
 # Targets by level
 define layout_level
-.PHONY: floorplan-$(1) global-place-$(1) place-$(1) check-floorplan-$(1)
+.PHONY: floorplan-$(1) global-place-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) check-floorplan-$(1)
 floorplan-$(1): $(LAYOUT_BUILD)/$(1)/layout/floorplan.odb
 global-place-$(1): $(LAYOUT_BUILD)/$(1)/layout/global_place.odb
-place-$(1): $(LAYOUT_BUILD)/$(1)/layout/detail_place.odb $(if $(filter $(1),$(LAYOUT_PARTITIONS)),$(LAYOUT_BUILD)/$(1)/layout/abstract.odb)
+place-$(1): $(LAYOUT_BUILD)/$(1)/layout/detail_place.odb
+cts-$(1): $(LAYOUT_BUILD)/$(1)/layout/clock_tree.odb
+route-$(1): $(LAYOUT_BUILD)/$(1)/layout/route.odb
+final-$(1): $(LAYOUT_BUILD)/$(1)/final/$(1).gds $(if $(filter $(1),$(LAYOUT_PARTITIONS)),$(LAYOUT_BUILD)/$(1)/layout/abstract.odb)
 
 # Hold the design to the floorplan and scan targets, at the start of
 # placement and placed (CHECK_DEF names another placed DEF, such as the
