@@ -931,10 +931,11 @@ SLVT share of cells                    35% at most            3.2%, 1.1% and 0.6
 utilization at the start of placement  53%                    52.9% slice, 52.9% miss buffer        ``make floorplan-LEVEL``
 cells, placed                          \-                     16,586 slice, 17,650 miss buffer      ``make place-LEVEL``
 setup slack at SS, placed              0 ps                   +58.0 ps slice, +51.1 ps miss buffer  ``make place-LEVEL``
-cells, routed with hold repair         \-                     18,960 slice, 28,902 miss buffer      ``make final-LEVEL``
+cells, routed with hold repair         \-                     17,946 slice, 24,904 miss buffer      ``make final-LEVEL``
+setup slack at SS, routed              0 ps                   +137 ps slice, +90 ps miss buffer     whole sign-off of each partition
 die                                    2:1                    580.6 x 290.3 um, planned             ``flow/settings.tcl``
 static IR, top                         2.5%                   to be measured                        \-
-static IR, each partition              0.5%                   to be measured                        \-
+static IR, each partition              0.5%                   0.40% slice, 0.28% miss buffer        whole sign-off of each partition
 static IR, sensor rail                 2%                     to be measured                        \-
 SRAM power, highest                    3 mW                   to be measured                        \-
 =====================================  =====================  ====================================  ==================================
