@@ -14,8 +14,9 @@ ASAP7 for 1.0 GHz at the SS corner as three levels: `pcm_top`, `pcm_slice`
 ![Routed top level](doc/layout.png)
 
 **Status: not signed off.** Every level is routed and streamed to GDS. The
-partitions pass every layout, timing, DRC and LVS check of their first whole
-sign-off; the top's whole sign-off has not run yet. The RTL is not frozen.
+slice passes every check of its second whole sign-off (run signoff-2), the
+miss buffer every layout, timing, DRC and LVS check of its first; the top's
+whole sign-off has not run yet. The RTL is not frozen.
 Figures come from the layouts built with the scripts of commit `87a86a3`,
 and the testbench figures from the RTL at that commit.
 
@@ -23,8 +24,8 @@ and the testbench figures from the RTL at that commit.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock at SS, 0.63 V, 100 C | 1.0 GHz | routed setup slack +137 ps slice, +90 ps miss buffer (sign-off); +17 ps top (flow) | `full-pcm_slice`, `full-pcm_missbuf`, route-3 |
-| hold | 0 ps or more | +12.7 ps slice, +11.3 ps miss buffer; top -259 ps on one scan link | `full-LEVEL`, `se-pcm_top` |
+| clock at SS, 0.63 V, 100 C | 1.0 GHz | routed setup slack +88 ps slice, +90 ps miss buffer (sign-off); +17 ps top (flow) | signoff-2, signoff-1, route-3 |
+| hold | 0 ps or more | +12.4 ps slice, +11.3 ps miss buffer; top -259 ps on one scan link | signoff-2, signoff-1, se-1 |
 | hit latency | 10 cycles at most | 9 cycles | testbench `+test=latency` |
 | read latency | 5 cycles at most | 2 cycles | testbench `+test=latency` |
 | throughput | 64 GB/s | 64.00 GB/s | testbench `+test=workload` |
@@ -33,9 +34,9 @@ and the testbench figures from the RTL at that commit.
 | partition utilization at placement | 53% | 52.9% slice, 52.9% miss buffer | `make check-floorplan-LEVEL` |
 | outline | 2:1 | 580.6 x 290.3 um, planned; fixed at RTL freeze | `flow/settings.tcl` |
 | SLVT share | 35% at most | 2.2% slice, 0.5% miss buffer (placed) | `make check-targets` |
-| static IR drop, partitions | 0.5% each | 0.40% slice, 0.28% miss buffer | `full-LEVEL` |
+| static IR drop, partitions | 0.5% each | 0.40% slice, 0.28% miss buffer | signoff-1 |
 | static IR drop, top and sensor rail | 2.5%, 2% | not measured yet | |
-| SRAM power | 3 mW each | 5.4 mW for the slice's seven SRAMs together, estimate | `full-pcm_slice` |
+| SRAM power | 3 mW each | 5.4 mW for the slice's seven SRAMs together, estimate | signoff-1 |
 
 Run names are those of `runs/runs.csv`, whose records in `runs/` give the
 paths and reports. Figures that rest on the typical-only SRAM views are
@@ -64,8 +65,8 @@ Open, each listed in `signoff/pending` with its figure:
 
 - the top's whole sign-off, with a hold miss on the clock divider's scan link, a
   slew miss on `scan_mode` and the levels check
-- the partitions' recorded figures (`runs/signoff.csv`) and a second whole run
-  on the current RTL and testbench
+- the miss buffer's recorded figures (`runs/signoff.csv`) and its second whole
+  run on the current RTL and testbench
 - two listed testbench misses in `tests/cases/known_misses.list`: the PLRU
   victim of a miss directly behind a hit in the same set, and the eviction
   entry of a miss directly behind another miss
