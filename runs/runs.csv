@@ -38,3 +38,4 @@ se-1,pcm_missbuf,signoff,90.3,n/a,11.3,n/a,n/a,11081.2,slack and electrical only
 se-1,pcm_top,signoff,21.1,n/a,-258.7,n/a,n/a,88368.0,slack electrical and crossings on route-3; FAIL: hold divider to scan SI; scan_mode slew 0.381 ns; one unlisted crossing to scan_out[62]
 gatesim-1,pcm_missbuf,signoff,n/a,n/a,n/a,n/a,n/a,n/a,bench and gatesim only after 9dfe475 and 688dacc; gatesim 24 of 24 pass (before: 0 of 24)
 signoff-2,pcm_slice,signoff,88.2,n/a,12.4,n/a,0,7103.9,whole run with --record after 9dfe475 and 688dacc; every check passes, record failed only on its stale pending row (since removed)
+signoff-2,pcm_missbuf,signoff,90.3,n/a,11.3,n/a,0,11081.2,whole run with --record after 9dfe475 and 688dacc; every check passes, record failed only on its stale pending row (since removed)

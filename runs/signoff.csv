@@ -1,4 +1,20 @@
 name,figure,value
+pcm_missbuf,bench_cycles,3268
+pcm_missbuf,bench_hit_latency_cycles,9
+pcm_missbuf,bench_read_latency_cycles,2
+pcm_missbuf,bench_throughput_gbps,64
+pcm_missbuf,cell_area_um2,4386.04
+pcm_missbuf,core_area_um2,19575.9
+pcm_missbuf,die_area_um2,20185.3
+pcm_missbuf,excepted_endpoints,0
+pcm_missbuf,exceptions,1
+pcm_missbuf,hold_slack_ns,0.011328
+pcm_missbuf,period_ns,1
+pcm_missbuf,power_mw,4.42524
+pcm_missbuf,setup_slack_ns,0.090283
+pcm_missbuf,synth_cells,15954
+pcm_missbuf,timed_endpoints,32326
+pcm_missbuf,wire_length_um,265070
 pcm_slice,bench_cycles,3268
 pcm_slice,bench_hit_latency_cycles,9
 pcm_slice,bench_read_latency_cycles,2

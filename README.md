@@ -14,9 +14,9 @@ ASAP7 for 1.0 GHz at the SS corner as three levels: `pcm_top`, `pcm_slice`
 ![Routed top level](doc/layout.png)
 
 **Status: not signed off.** Every level is routed and streamed to GDS. The
-slice passes every check of its second whole sign-off (run signoff-2), the
-miss buffer every layout, timing, DRC and LVS check of its first; the top's
-whole sign-off has not run yet. The RTL is not frozen.
+partitions pass every check of their second whole sign-off (run signoff-2)
+but record, which failed only on a pending row that the run itself made
+stale; the top's whole sign-off has not run yet. The RTL is not frozen.
 Figures come from the layouts built with the scripts of commit `87a86a3`,
 and the testbench figures from the RTL at that commit.
 
@@ -24,8 +24,8 @@ and the testbench figures from the RTL at that commit.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock at SS, 0.63 V, 100 C | 1.0 GHz | routed setup slack +88 ps slice, +90 ps miss buffer (sign-off); +17 ps top (flow) | signoff-2, signoff-1, route-3 |
-| hold | 0 ps or more | +12.4 ps slice, +11.3 ps miss buffer; top -259 ps on one scan link | signoff-2, signoff-1, se-1 |
+| clock at SS, 0.63 V, 100 C | 1.0 GHz | routed setup slack +88 ps slice, +90 ps miss buffer (sign-off); +17 ps top (flow) | signoff-2, route-3 |
+| hold | 0 ps or more | +12.4 ps slice, +11.3 ps miss buffer; top -259 ps on one scan link | signoff-2, se-1 |
 | hit latency | 10 cycles at most | 9 cycles | testbench `+test=latency` |
 | read latency | 5 cycles at most | 2 cycles | testbench `+test=latency` |
 | throughput | 64 GB/s | 64.00 GB/s | testbench `+test=workload` |
@@ -65,8 +65,8 @@ Open, each listed in `signoff/pending` with its figure:
 
 - the top's whole sign-off, with a hold miss on the clock divider's scan link, a
   slew miss on `scan_mode` and the levels check
-- the miss buffer's recorded figures (`runs/signoff.csv`) and its second whole
-  run on the current RTL and testbench
+- a clean whole run of each partition, now that its figures are recorded in
+  `runs/signoff.csv`
 - two listed testbench misses in `tests/cases/known_misses.list`: the PLRU
   victim of a miss directly behind a hit in the same set, and the eviction
   entry of a miss directly behind another miss
