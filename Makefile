@@ -60,7 +60,7 @@ ci-flow:
 	$(MAKE) synth-pcm_slice synth-pcm_missbuf synth-pcm_top
 	$(MAKE) place-pcm_slice
 	$(MAKE) check-floorplan-pcm_slice
-	$(MAKE) eqcheck-pcm_slice EQ_NETLIST=build/pcm_slice/layout/detail_place.v
+	$(MAKE) equivalence-pcm_slice EQ_NETLIST=build/pcm_slice/layout/detail_place.v
 	$(MAKE) early
 
 # Layout picture of the routed top level, committed as doc/layout.png

@@ -20,7 +20,7 @@ while the die stays 580.640 x 290.320 um. The miss buffer keeps the
 width of its corner (146.016 um) and is now 138.240 um tall at 52.9%.
 
 Each partition now writes its timing view at SS, TT and FF, each corner in
-a laypnr session of its own, from a copy of the SDC without
+a layout session of its own, from a copy of the SDC without
 ``set_driving_cell``. The clock-to-output of ``hit_valid`` at the sharpest
 clock edge and the smallest load reads 87.0, 56.9 and 40.0 ps in the three
 views.
