@@ -61,9 +61,9 @@ SYNTH_FLATTEN_SDC := awk 'function emit(path, line, parts, count, name) { \
   } \
   BEGIN { emit(ARGV[1]); exit }'
 
-.PHONY: synth-all eqcheck-all synth-force
+.PHONY: synth-all equivalence-all synth-force
 synth-all: $(addprefix synth-,$(SYNTH_LEVELS))
-eqcheck-all: $(addprefix eqcheck-,$(SYNTH_LEVELS))
+equivalence-all: $(addprefix equivalence-,$(SYNTH_LEVELS))
 synth-force:
 
 define synth_level
@@ -73,7 +73,7 @@ $(1)_SDC := $$(wildcard constraints/$(1)_*.sdc) \
   $$(filter-out $(foreach l,$(SYNTH_LEVELS),constraints/$(l)_%),$$(wildcard constraints/*.sdc))
 $(1)_LIBS := $(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS) $(if $(filter pcm_top,$(1)),$(SYNTH_SENSOR_LIB))
 
-.PHONY: synth-$(1) eqcheck-$(1)
+.PHONY: synth-$(1) equivalence-$(1)
 synth-$(1): $$($(1)_SYNTH_DIR)/$(1).v
 
 # Record the inputs of synthesis with their sha256. The file changes, and the
@@ -102,7 +102,7 @@ $$($(1)_SYNTH_DIR)/$(1).v: $$($(1)_SYNTH_DIR)/inputs.sha256
 	@echo "synthesis: $(1) done, reports in $$($(1)_SYNTH_DIR)"
 
 # Prove the netlist (EQ_NETLIST, default the synthesized one) equal to the RTL
-eqcheck-$(1): $$(if $$(EQ_NETLIST),,$$($(1)_SYNTH_DIR)/$(1).v)
+equivalence-$(1): $$(if $$(EQ_NETLIST),,$$($(1)_SYNTH_DIR)/$(1).v)
 	@EQ_TOP=$(1) EQ_NETLIST=$$(or $$(EQ_NETLIST),$$($(1)_SYNTH_DIR)/$(1).v) \
 	  EQ_DIR=$(SYNTH_BUILD)/$(1)/eqcheck EQ_STAGES=$$($(1)_SYNTH_DIR)/stages \
 	  EQ_CLOCKS="$(SYNTH_CLOCKS_$(1))" EQ_BOXES="$(SYNTH_BOXES_$(1))" \
