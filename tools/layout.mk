@@ -46,6 +46,11 @@ LAYOUT_PREVIOUS_route := clock_tree
 LAYOUT_PREVIOUS_final := route
 LAYOUT_PREVIOUS_abstract := final
 
+# The top repairs the last misses on its routed layout before it writes
+# the final views
+LAYOUT_final_pcm_top := flow/eco.tcl
+LAYOUT_SCRIPT_final_pcm_top := eco
+
 # Options of the tree builder: its skew bound (ps), which also keeps it
 # from spending skew on timing at the port registers
 LAYOUT_ENV_clock_tree := CTS_ARGS="-max_skew 30"
@@ -62,7 +67,7 @@ layout-force:
 define layout_stage
 $(LAYOUT_BUILD)/$(1)/layout/$(2).sha256: layout-force $(if $(LAYOUT_PREVIOUS_$(2)),$(LAYOUT_BUILD)/$(1)/layout/$(LAYOUT_PREVIOUS_$(2)).sha256,$(LAYOUT_FIRST_$(1)))
 	@mkdir -p $$(@D)
-	@{ sha256sum $(LAYOUT_COMMON) flow/$(1).tcl rtl/pcm_pkg.sv $(LAYOUT_$(2)) \
+	@{ sha256sum $(LAYOUT_COMMON) flow/$(1).tcl rtl/pcm_pkg.sv $(LAYOUT_$(2)) $(LAYOUT_$(2)_$(1)) \
 	     $(if $(LAYOUT_PREVIOUS_$(2)),$(LAYOUT_BUILD)/$(1)/layout/$(LAYOUT_PREVIOUS_$(2)).sha256,$(LAYOUT_INPUTS_$(1))); \
 	   laypnr --version; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "layout: inputs of $(1) $(2) changed"; fi
@@ -71,9 +76,9 @@ $(LAYOUT_BUILD)/$(1)/layout/$(2).odb: $(LAYOUT_BUILD)/$(1)/layout/$(2).sha256 \
     $(if $(LAYOUT_PREVIOUS_$(2)),| $(LAYOUT_BUILD)/$(1)/layout/$(LAYOUT_PREVIOUS_$(2)).odb)
 	@echo "layout: $(1) $(2)"
 	@rm -f $$@
-	@LEVEL=$(1) $(LAYOUT_ENV_$(2)) $(LAYOUT_ROUTER) flow/$(LAYOUT_SCRIPT_$(2)).tcl > $$(@D)/$(2).log 2>&1 \
+	@LEVEL=$(1) $(LAYOUT_ENV_$(2)) $(LAYOUT_ROUTER) flow/$(or $(LAYOUT_SCRIPT_$(2)_$(1)),$(LAYOUT_SCRIPT_$(2))).tcl > $$(@D)/$(2).log 2>&1 \
 	  || { grep -E 'FAIL|ERROR|Error' $$(@D)/$(2).log | tail -20; rm -f $$@; exit 1; }
-	@grep -E '^(floorplan|scan|power|macros|constraints|placement|clock.tree|global_route|route|final|abstract|worst slack|tns)' $$(@D)/$(2).log || true
+	@grep -E '^(floorplan|scan|power|macros|constraints|placement|clock.tree|global_route|route|eco|final|abstract|worst slack|tns)' $$(@D)/$(2).log || true
 	@$(foreach corner,$(LAYOUT_CORNERS_$(2)),LEVEL=$(1) CORNER=$(corner) $(LAYOUT_ROUTER) flow/$(LAYOUT_SCRIPT_$(2)).tcl \
 	  > $$(@D)/$(2)_$(corner).log 2>&1 || { grep -E 'FAIL|ERROR|Error' $$(@D)/$(2)_$(corner).log | tail -20; rm -f $$@; exit 1; }; \
 	  grep -E '^abstract' $$(@D)/$(2)_$(corner).log;)
