@@ -7,7 +7,7 @@ SIGNOFF_CORES ?= 4
 # Installed open flow, for the kit's views
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all lint bench model model-faults early signoff-quick ci-function ci-flow picture
+.PHONY: all lint bench model model-faults early signoff-quick signoff ci-function ci-flow picture
 
 all: $(addprefix place-,$(LEVELS))
 
@@ -31,6 +31,21 @@ signoff-quick:
 	    --out build/signoff/quick-$$level -j $(SIGNOFF_CORES) || exit 1; \
 	done
 
+# Whole sign-off: every level built to GDS, the command run on each level
+# in turn (partitions first, since the top reads their verdicts), then the
+# own checks that read these runs. One run at a time, for memory.
+signoff: $(addprefix final-,$(LEVELS))
+	signoff lock
+	@status=0; \
+	for level in $(LEVELS); do \
+	  echo "signoff: $$level"; \
+	  signoff run signoff/$$level.toml --out build/signoff/full-$$level -j $(SIGNOFF_CORES) \
+	    > build/signoff-$$level.log 2>&1 || status=1; \
+	  tail -n 2 build/signoff-$$level.log; \
+	done; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
 # Constraints and taps of every level before routing
 early: $(addprefix early-,$(LEVELS))
 early-pcm_slice: build/pcm_slice/layout/detail_place.odb
@@ -40,14 +55,15 @@ early-pcm_missbuf: build/pcm_missbuf/synth/pcm_missbuf.v
 early-pcm_top: build/pcm_top/synth/pcm_top.v
 	signoff run signoff/pcm_top.toml --early $< --out build/signoff/early-pcm_top -j $(SIGNOFF_CORES)
 
-# Continuous integration: the functional checks of every level, side by side
+# Continuous integration: the functional checks of every level, coverage
+# among them, side by side
 ci-function: $(addprefix ci-function-,$(LEVELS))
 	signoff lock
 
 define ci_function_level
 .PHONY: ci-function-$(1)
 ci-function-$(1):
-	signoff run signoff/$(1).toml --only lock,design,bench,mutants \
+	signoff run signoff/$(1).toml --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/ci-$(1) -j $$(SIGNOFF_CORES) > build/ci-function-$(1).log 2>&1 \
 	  || { cat build/ci-function-$(1).log; exit 1; }
 	tail -n 6 build/ci-function-$(1).log

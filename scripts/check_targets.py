@@ -220,7 +220,7 @@ def check_channels(top, slice_faults):
 
 
 def signoff_report(signoff_dir, level):
-    path = os.path.join(signoff_dir, level, "report.json")
+    path = os.path.join(signoff_dir, f"full-{level}", "report.json")
     if not os.path.isfile(path):
         return None, f"missing {path}"
     with open(path) as file:
@@ -231,7 +231,7 @@ def check_sram_power(signoff_dir):
     worst = None
     faults = []
     for level in LEVELS:
-        path = os.path.join(signoff_dir, level, "power", "instances.tsv")
+        path = os.path.join(signoff_dir, f"full-{level}", "power", "instances.tsv")
         if not os.path.isfile(path):
             faults.append(f"missing {path}")
             continue

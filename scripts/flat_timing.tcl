@@ -28,8 +28,8 @@ proc verdict {passed text} {
 # netlist that exists, which before routing has no parasitics
 proc level_inputs {level corner} {
   global signoff_dir netlist_source
-  set final $signoff_dir/$level/layout/final.v
-  set spef $signoff_dir/$level/parasitics/$corner.spef
+  set final $signoff_dir/full-$level/layout/final.v
+  set spef $signoff_dir/full-$level/parasitics/$corner.spef
   if {[file exists $final] || $netlist_source eq "signoff"} {
     return [list $final $spef routed]
   }

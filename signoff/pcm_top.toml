@@ -1,6 +1,9 @@
 include = ["signoff/pcm_top.limits.toml", "signoff/pcm_top.bumps.toml"]
 design = "design.json"
 
+# The flat top runs long in gate simulation and extraction
+patience = 3
+
 [files]
 synth = "build/pcm_top/synth/pcm_top.v"
 def = "build/pcm_top/final/pcm_top.def"
