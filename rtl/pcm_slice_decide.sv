@@ -34,6 +34,7 @@ module pcm_slice_decide
   input  logic                                  append_ready,
 
   // Outcome
+  output logic                                  victim_dirty,
   output logic                                  retire,
   output logic                                  send_back,
   output logic                                  hit,
@@ -68,7 +69,6 @@ module pcm_slice_decide
   logic                          match_any;
   logic                          match_appendable;
   logic                          match_evicting;
-  logic                          victim_dirty;
   logic                          entries_ready;
   logic                          request;
   logic                          miss;

@@ -100,6 +100,7 @@ module pcm_slice_pipeline
   logic                      allocate;
   logic                      takeover;
   logic                      evict;
+  logic                      victim_dirty;
   logic [SLICE_PAGE_BITS-1:0] victim_page;
   logic                      install_done;
   logic                      row_write;
@@ -280,8 +281,14 @@ module pcm_slice_pipeline
   logic                   same_set;
   logic                   same_page;
   logic [WAYS-1:0]        reserved_way;
+  logic                   forward_plru;
   logic                   victim_found;
+  logic [WAY_BITS-1:0]    read_victim_way;
+  logic                   unused_forwarded_found;
+  logic [WAY_BITS-1:0]    forwarded_victim_way;
   logic [WAY_BITS-1:0]    victim_way;
+  logic [MSHR_ENTRIES-1:0] reserved_fetch;
+  logic [MSHR_ENTRIES-1:0] reserved_eviction;
   logic [MSHR_ENTRIES-1:0] reserved_entries;
   logic                   one_free;
   logic                   two_free;
@@ -303,17 +310,33 @@ module pcm_slice_pipeline
   assign same_set = s3_valid && (s3_page[SET_BITS-1:0] == s2_page[SET_BITS-1:0]);
   assign same_page = same_set && (s3_page[SLICE_PAGE_BITS-1:SET_BITS] == s2_page[SLICE_PAGE_BITS-1:SET_BITS]);
 
-  // Leave out the way and entries that stage 3 may allocate in this cycle
+  // Leave out the way and entries that stage 3 may allocate in this cycle, the highest entry only for an eviction
   assign reserved_way = (same_set && s3_may_allocate) ? WAYS'(1) << s3_victim_way : '0;
-  assign reserved_entries = s3_may_allocate ? (entry_bit(s3_free_lowest) | entry_bit(s3_free_highest)) : '0;
+  assign reserved_fetch = s3_may_allocate ? entry_bit(s3_free_lowest) : '0;
+  assign reserved_eviction = (s3_may_allocate && victim_dirty) ? entry_bit(s3_free_highest) : '0;
+  assign reserved_entries = reserved_fetch | reserved_eviction;
+
+  // Pick the victim from both the PLRU bits read and those that stage 3 writes to this set, and choose between
+  // them last. The stage 3 decision settles late, so it must not run through the tree.
+  assign forward_plru = plru_write && same_set;
 
   pcm_slice_plru_victim u_victim (
     .plru       (s2_plru),
     .candidates (~way_filling & ~reserved_way),
     .empty      (way_empty & ~reserved_way),
     .found      (victim_found),
-    .way        (victim_way)
+    .way        (read_victim_way)
   );
+
+  pcm_slice_plru_victim u_forwarded_victim (
+    .plru       (new_plru),
+    .candidates (~way_filling & ~reserved_way),
+    .empty      (way_empty & ~reserved_way),
+    .found      (unused_forwarded_found),
+    .way        (forwarded_victim_way)
+  );
+
+  assign victim_way = forward_plru ? forwarded_victim_way : read_victim_way;
 
   pcm_slice_free_pick u_free_pick (
     .free     (free & ~reserved_entries),
@@ -365,8 +388,9 @@ module pcm_slice_pipeline
   end
 
   // Predict from registers whether this request may allocate in stage 3, so that the next one leaves its
-  // victim way and entries alone. A hit on the way that stage 3 may allocate can turn into a miss.
-  assign may_allocate_next = !s2_install &&
+  // victim way and entries alone. A hit on the way that stage 3 may allocate can turn into a miss. A request
+  // behind a possible allocation for its own page appends to that entry or is flushed with it.
+  assign may_allocate_next = !s2_install && !(same_page && s3_may_allocate) &&
                              ((!(|(tag_equal & way_valid)) && !(|(match & (appendable | replaying)))) ||
                               (|(tag_equal & way_valid & reserved_way)));
 
@@ -391,7 +415,7 @@ module pcm_slice_pipeline
       s3_entry <= s2_entry;
       s3_way <= s2_way;
       s3_row <= s2_row_next;
-      s3_plru <= (plru_write && same_set) ? new_plru : s2_plru;
+      s3_plru <= forward_plru ? new_plru : s2_plru;
       s3_hit_ways <= hit_ways_next;
       s3_match <= match_next;
       s3_victim_found <= victim_found;
@@ -426,6 +450,7 @@ module pcm_slice_pipeline
     .entry_way       (entry_way),
     .hit_ready       (hit_ready),
     .append_ready    (append_ready),
+    .victim_dirty    (victim_dirty),
     .retire          (retire_decided),
     .send_back       (send_back_decided),
     .hit             (hit),
