@@ -20,6 +20,13 @@ miss buffer ``pcm_missbuf``. You find the external ports and registers in
 ``microarchitecture.rst``, and the duties of the neighbouring blocks in
 ``integration.rst``.
 
+The RTL is frozen, and the die outline (580.64 x 290.32 um, derived under Die)
+is fixed with it. The last change before freeze made the victim choice and the
+entry choice of a miss directly behind another request in its set follow the
+rules under Tag store and Miss-status entries, which three testbench cases had
+failed. A change to ``rtl/`` after freeze needs a reason from a report, a
+review or a failing test, named in its commit.
+
 Addresses and capacity
 ----------------------
 
@@ -243,7 +250,8 @@ way that the tree points at, where a subtree with no way free of filling is
 skipped. The PLRU file is read in stage 1 and written, with the bit mask of its
 set, through a write register in the cycle after stage 3. Its read returns the
 old bits when the same row is written in the cycle of the read, so the write
-before that is forwarded as well.
+before that is forwarded as well. The bits that stage 3 writes for a set are
+forwarded to the victim choice of the request behind it in stage 2.
 
 After reset the slice writes zero rows into both banks in parallel, which takes
 256 cycles and clears the 64 PLRU rows in its first 64, and then raises
@@ -269,7 +277,11 @@ handed over  5     eviction whose page a waiting entry has taken over   does not
 ===========  ====  ===================================================  ========================
 
 A miss takes the lowest free entry for its fetch, and a dirty victim's eviction
-takes the highest. The slice queues its flash commands in one ring. When one
+takes the highest. Stage 2 picks both from the entry table as it stands one
+cycle before the request's stage 3, and leaves out the entries that the request
+ahead may take: its fetch entry when it may allocate, and its eviction entry
+only when its victim is dirty. An entry freed in that cycle serves the next
+request. The slice queues its flash commands in one ring. When one
 cycle queues several, the eviction goes ahead of the fetch, and the fetch of a
 waiting entry, queued when the eviction it waits for completes, goes last. An
 eviction completion frees the entry it names and moves a waiting entry that
@@ -587,8 +599,8 @@ its test enable. ``ot_alarm`` is held low while ``scan_mode`` is high.
 Floorplan
 ---------
 
-The die is a 2:1 rectangle, wide from west to east, and is fixed at RTL freeze
-from the measured partition areas. Utilization means standard cells and macros
+The die is a 2:1 rectangle, wide from west to east, and was fixed at RTL freeze
+from the measured partition areas (see Die below). Utilization means standard cells and macros
 over the core, measured after scan insertion and before the clock tree, and the
 partitions start at 53%.
 
@@ -651,18 +663,31 @@ the spine is the first thing to judge in a top-level run.
 Die
 ~~~
 
-Two partition rows of 108 um, each with a 2.16 um margin, and the 70 um spine
-give a height of 2 x (108 + 2.16) + 70 = 290.3 um, and the 2:1 outline a width
-of 580.6 um. The sensor's centre then lies at x = 387.1 um, and its ring ends at
-412.1 um. The miss buffer fills the north-east corner east of that ring and west
-of the 20 um east strip, which leaves it 146.4 um wide, so it is sized to that
-width and a height of its own (138.2 um at 18 entries). The north row holds the
-25 um west strip, ``u_slice0`` and ``u_slice1`` (135.2 um each at 18 entries)
-with a 4.3 um channel between them, and then about 110 um up to the miss buffer.
-That stretch holds the AHB registers and the sensor interface north of the
-sensor, because a plain channel there would be wider than 12 um. The miss
-buffer's extra 30 um of height reaches into the spine east of the sensor, where
-the buses have already turned south.
+The outline is fixed at RTL freeze from the partitions as measured at 53%
+utilization: 135.2 x 100.4 um for the slice and 146.0 x 138.2 um for the miss
+buffer. The miss buffer's width binds. It stands in the north-east corner,
+between the sensor's ring and the 20 um east strip, and the sensor's centre lies
+a third of the die width W from the east edge, so the miss buffer has
+W/3 - 15 - 10 - 20 - 2.16 = W/3 - 47.2 um. A width of 146.0 um needs W of at
+least 579.5 um, and the 2:1 rectangle at least 289.8 um of height. Two
+partition rows, each with a 2.16 um margin, and the 70 um spine then need rows
+of 107.6 um, which the partitions' 1.08 um placement grid rounds to 108 um (the
+slice's 100.4 um and 7.6 um spare). The die is therefore
+
+- 2 x (108 + 2.16) + 70 = 290.32 um tall and 580.64 um wide (0.1686 mm²).
+
+The sensor's centre then lies at x = 387.1 um, and its ring ends at 412.1 um.
+The miss buffer fills the north-east corner east of that ring and west of the
+east strip, which leaves it 146.4 um. The north row holds the 25 um west strip,
+``u_slice0`` and ``u_slice1`` (135.2 um each) with a 4.3 um channel between
+them, and then about 110 um up to the miss buffer. That stretch holds the AHB
+registers and the sensor interface north of the sensor, because a plain channel
+there would be wider than 12 um. The miss buffer's extra 30 um of height
+reaches into the spine east of the sensor, where the buses have already turned
+south. Area alone would ask for less: the five partitions take 74,500 um², the
+top's 8,640 um² of cells at 53% another 16,300 um² and the sensor's keep-out
+2,500 um², 93,300 um² in all. The spine's wires and the miss buffer's place
+east of the sensor set the outline instead.
 
 =======================================  ==================================================================
 region                                   place
@@ -933,7 +958,7 @@ cells, placed                          \-                     16,586 slice, 17,6
 setup slack at SS, placed              0 ps                   +58.0 ps slice, +51.1 ps miss buffer  ``make place-LEVEL``
 cells, routed with hold repair         \-                     17,946 slice, 24,904 miss buffer      ``make final-LEVEL``
 setup slack at SS, routed              0 ps                   +137 ps slice, +90 ps miss buffer     whole sign-off of each partition
-die                                    2:1                    580.6 x 290.3 um, planned             ``flow/settings.tcl``
+die                                    2:1                    580.64 x 290.32 um, fixed at freeze   ``flow/settings.tcl``
 static IR, top                         2.5%                   to be measured                        \-
 static IR, each partition              0.5%                   0.40% slice, 0.28% miss buffer        whole sign-off of each partition
 static IR, sensor rail                 2%                     to be measured                        \-
