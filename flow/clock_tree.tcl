@@ -131,6 +131,34 @@ estimate_parasitics -placement
 report_clock_skew -digits 1
 report_clock_latency -digits 1
 
+# Give each scan input on the way from a register to a generated clock's
+# source a buffer of its own. Hold repair leaves the nets of a clock's
+# source alone, so a chain link taken there cannot be padded, and the
+# repair then spends thousands of buffers elsewhere (the clock divider's
+# register at the top).
+set split_inputs {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    if {[get_property $source direction] ne "output"} { continue }
+    set inputs [get_pins -of_objects [get_cells -of_objects $source] -filter "direction == input"]
+    foreach pin [get_fanin -to $inputs -flat] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} { continue }
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set name [get_full_name $load]
+        if {[get_property $load lib_pin_name] eq "SI" && $name ni $split_inputs} {
+          lappend split_inputs $name
+        }
+      }
+    }
+  }
+}
+foreach name $split_inputs {
+  insert_buffer -load_pins $name -buffer_cell $scan_buffer \
+    -buffer_name clock_source_split -net_name clock_source_split
+}
+puts "clock tree: [llength $split_inputs] scan inputs split from a clock's source net"
+
 # Delay the sensor's enable, which needs 0.5 ns of hold, with a chain of
 # delay cells ahead of hold repair, which would string many buffers there.
 # The cells are kept from later repairs, which would size them down.
