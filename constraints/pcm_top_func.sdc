@@ -87,11 +87,30 @@ set_output_delay {*}$on_clk -min 0 [get_ports ot_alarm]
 # Scan data has its 3.0 ns budget only in scan shift. Here it gets a quarter of
 # the period outside, which leaves the top's wire to a partition about 320 ps
 # (a partition takes scan_in by 600 ps and drives scan_out by 400 ps).
-set test_ports [get_ports {scan_en scan_mode scan_in*}]
+# The hclk chain (62, after the partitions' 38 chains and the top's 24 on clk)
+# has its ports timed on hclk, so that its first and last flops see no path
+# from or to clk
+set hclk_scan_chain 62
+set scan_chains 64
+set clk_scan_in {}
+set clk_scan_out {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  if {$chain != $hclk_scan_chain} {
+    lappend clk_scan_in "scan_in\[$chain\]"
+    lappend clk_scan_out "scan_out\[$chain\]"
+  }
+}
+set test_ports [get_ports [concat scan_en scan_mode $clk_scan_in]]
 set_input_delay {*}$on_clk -max $scan_delay $test_ports
 set_input_delay {*}$on_clk -min 0 $test_ports
-set_output_delay {*}$on_clk -max $scan_delay [get_ports scan_out*]
-set_output_delay {*}$on_clk -min 0 [get_ports scan_out*]
+set_output_delay {*}$on_clk -max $scan_delay [get_ports $clk_scan_out]
+set_output_delay {*}$on_clk -min 0 [get_ports $clk_scan_out]
+set hclk_scan_in [get_ports "scan_in\[$hclk_scan_chain\]"]
+set hclk_scan_out [get_ports "scan_out\[$hclk_scan_chain\]"]
+set_input_delay {*}$on_hclk -max $scan_delay $hclk_scan_in
+set_input_delay {*}$on_hclk -min 0 $hclk_scan_in
+set_output_delay {*}$on_hclk -max $scan_delay $hclk_scan_out
+set_output_delay {*}$on_hclk -min 0 $hclk_scan_out
 
 # Resets
 # rst_n and hresetn have no budget in functional mode; their paths are bounded

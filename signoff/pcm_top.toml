@@ -112,10 +112,3 @@ reason = "loaded on hclk only while no request is out and captured on clk behind
 scheme = "qualified"
 from = ["u_ahb_registers.answer_*"]
 reason = "loaded on clk with the acknowledge and captured on hclk behind the synchronized acknowledge"
-
-# Scan outputs of the hclk chains
-[[crossing]]
-scheme = "static"
-from = ["u_ahb_registers.bus_offset*"]
-to = ["scan_out*"]
-reason = "the last flop of an hclk scan chain drives its scan_out port, which the functional SDC times on clk; its value is read only in scan shift, where one clock runs every chain"
