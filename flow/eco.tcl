@@ -94,7 +94,11 @@ if {[llength $far_loads] > 0} {
   }
 }
 puts "eco: [llength $far_loads] far loads of scan_mode behind $repeaters repeaters"
-repair_timing -hold -hold_margin $hold_margin
+
+# Mend only the endpoints that miss hold, aiming them past the margin. The
+# route stage has padded the rest, and a repair to the margin itself spent
+# 3,482 buffers on endpoints a hundredth of a picosecond short of it.
+repair_timing -hold -hold_margin 0 -hold_beyond $hold_margin
 detailed_placement
 global_route -end_incremental
 
