@@ -165,7 +165,7 @@ def write_threshold_cells(path, masters, cells):
     with open(path, "w") as file:
         file.write("// Low-threshold cells as their regular-threshold twins, written by scripts/scan_shift.py\n")
         for master in sorted(masters):
-            if not re.search(r"_ASAP7_75t_S?L$", master):
+            if not re.search(r"_ASAP7_75t_S?L$", master) or master not in cells:
                 continue
             twin = re.sub(r"_ASAP7_75t_S?L$", "_ASAP7_75t_R", master)
             pins = cells[master]
@@ -225,7 +225,7 @@ def write_bench(path, module, cycles):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("level")
-    parser.add_argument("--netlist", help="netlist of the level (default: its detailed placement)")
+    parser.add_argument("--netlist", help="netlist of the level (default: its final layout's)")
     parser.add_argument("--block", action="append", default=[], metavar="NAME=NETLIST",
                         help="netlist of a partition of the level")
     parser.add_argument("--out", help="work folder")
@@ -233,9 +233,9 @@ def main():
     arguments = parser.parse_args()
     level = arguments.level
     out = arguments.out or f"build/checks/scan_shift/{level}"
-    netlists = {level: arguments.netlist or f"build/{level}/layout/detail_place.v"}
+    netlists = {level: arguments.netlist or f"build/{level}/final/{level}.v"}
     for block in PARTITIONS.get(level, []):
-        netlists[block] = f"build/{block}/layout/detail_place.v"
+        netlists[block] = f"build/{block}/final/{block}.v"
     for entry in arguments.block:
         name, _, path = entry.partition("=")
         netlists[name] = path
