@@ -45,6 +45,37 @@ lef = "views/sensor/pcm_thermal_sensor.lef"
 lib = { slow = "views/sensor/pcm_thermal_sensor_SS.lib", typical = "views/sensor/pcm_thermal_sensor_TT.lib", fast = "views/sensor/pcm_thermal_sensor_FF.lib" }
 model = ["tb/sensor_stimulus_pkg.sv", "models/pcm_thermal_sensor.sv"]
 
+# Inputs that the interface leaves unread, and outputs that it fixes
+[[allow]]
+what = "unread_input"
+names = ["flash_cpl_data[9]", "flash_cpl_data[10]", "flash_cpl_data[11]", "flash_cpl_data[12]", "flash_cpl_data[13]", "flash_cpl_data[14]", "flash_cpl_data[15]", "flash_cpl_data[16]", "flash_cpl_data[17]", "flash_cpl_data[18]", "flash_cpl_data[19]", "flash_cpl_data[20]", "flash_cpl_data[21]", "flash_cpl_data[22]", "flash_cpl_data[23]", "flash_cpl_data[24]", "flash_cpl_data[25]", "flash_cpl_data[26]", "flash_cpl_data[27]", "flash_cpl_data[28]", "flash_cpl_data[29]", "flash_cpl_data[30]", "flash_cpl_data[31]", "flash_cpl_data[32]", "flash_cpl_data[33]", "flash_cpl_data[34]", "flash_cpl_data[35]", "flash_cpl_data[36]", "flash_cpl_data[37]", "flash_cpl_data[38]", "flash_cpl_data[39]", "flash_cpl_data[40]", "flash_cpl_data[41]", "flash_cpl_data[42]", "flash_cpl_data[43]", "flash_cpl_data[44]", "flash_cpl_data[45]", "flash_cpl_data[46]", "flash_cpl_data[47]", "flash_cpl_data[48]", "flash_cpl_data[49]", "flash_cpl_data[50]", "flash_cpl_data[51]", "flash_cpl_data[52]", "flash_cpl_data[53]", "flash_cpl_data[54]", "flash_cpl_data[55]", "flash_cpl_data[56]", "flash_cpl_data[57]", "flash_cpl_data[58]", "flash_cpl_data[59]", "flash_cpl_data[60]", "flash_cpl_data[61]", "flash_cpl_data[62]"]
+reason = "a completion returns only bits 63 and 8:0 of its command, as the interface states; the back-end's other bits are not read"
+
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "haddr[8]", "haddr[9]", "haddr[10]", "haddr[11]", "haddr[12]", "haddr[13]", "haddr[14]", "haddr[15]", "haddr[16]", "haddr[17]", "haddr[18]", "haddr[19]", "haddr[20]", "haddr[21]", "haddr[22]", "haddr[23]", "haddr[24]", "haddr[25]", "haddr[26]", "haddr[27]", "haddr[28]", "haddr[29]", "haddr[30]", "haddr[31]"]
+reason = "haddr bits 7:2 pick a word register and the map repeats every 256 bytes"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]", "hburst[0]", "hburst[1]", "hburst[2]", "hprot[0]", "hprot[1]", "hprot[2]", "hprot[3]", "hmastlock"]
+reason = "htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY, and hburst, hprot and hmastlock are ignored, as the interface states"
+
+[[allow]]
+what = "unread_input"
+names = ["hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "no register holds a written bit above bit 9 (OT_THRESHOLD 9:0, CONTROL 1:0, and any write clears STALE_COUNT)"
+
+[[allow]]
+what = "constant_output"
+names = ["hresp"]
+reason = "every transfer is answered OKAY, as the interface states"
+
+[[allow]]
+what = "constant_output"
+names = ["hrdata[26]", "hrdata[27]", "hrdata[29]", "hrdata[31]"]
+reason = "no register defines these bits and ID (0x50434D01) holds 0 in them, so they always read 0"
+
 # Scan data in the functional mode: a quarter of the period outside, because
 # the chains are stitched across the die and no limit is given for them
 [[timing.port]]
