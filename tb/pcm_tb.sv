@@ -579,6 +579,63 @@ module pcm_tb;
     end
   endtask
 
+  // East-edge cycles of the DRAM commands for watched pages
+  bit     watching[bit [PAGE_BITS-1:0]];
+  longint watched_cycles[bit [PAGE_BITS-1:0]][$];
+
+  always @(posedge clk) begin
+    bit [PAGE_BITS-1:0] page;
+    if (dram_cmd_valid && dram_cmd_ready && !core_in_reset && records.exists(int'(dram_cmd_tag[15:0]))) begin
+      page = records[int'(dram_cmd_tag[15:0])].address[ADDR_BITS-1:6];
+      if (watching.exists(page)) begin
+        watched_cycles[page].push_back(cycle);
+      end
+    end
+  end
+
+  // Commands of a replayed list within a span of cycles
+  task automatic expect_span(bit [PAGE_BITS-1:0] page, int count, int span, string what);
+    longint first;
+    longint last;
+    if (!watched_cycles.exists(page) || watched_cycles[page].size() < count) begin
+      report_error($sformatf("%s: %0d DRAM commands for %s, expected at least %0d", what,
+                             watched_cycles.exists(page) ? watched_cycles[page].size() : 0, page_text(page), count));
+      return;
+    end
+    if (verbose) begin
+      foreach (watched_cycles[page][i]) begin
+        note($sformatf("%s: DRAM command %0d for %s in cycle %0d", what, i, page_text(page), watched_cycles[page][i]));
+      end
+    end
+    first = watched_cycles[page][0];
+    last = watched_cycles[page][count - 1];
+    note($sformatf("%s: first %0d DRAM commands for %s in %0d cycles", what, count, page_text(page),
+                   last - first + 1));
+    if (last - first + 1 > span) begin
+      report_error($sformatf("%s: first %0d DRAM commands for %s took %0d cycles, at most %0d expected", what, count,
+                             page_text(page), last - first + 1, span));
+    end
+  endtask
+
+  // While a list replays, the append stage can hold the memory ports for no more than every other cycle
+  task automatic expect_gap(bit [PAGE_BITS-1:0] page, int gap, string what);
+    longint widest = 0;
+    if (!watched_cycles.exists(page) || watched_cycles[page].size() < 2) begin
+      report_error($sformatf("%s: fewer than two DRAM commands for %s", what, page_text(page)));
+      return;
+    end
+    for (int i = 1; i < watched_cycles[page].size(); i++) begin
+      if (watched_cycles[page][i] - watched_cycles[page][i - 1] > widest) begin
+        widest = watched_cycles[page][i] - watched_cycles[page][i - 1];
+      end
+    end
+    note($sformatf("%s: DRAM commands for %s at most %0d cycles apart", what, page_text(page), widest));
+    if (widest > gap) begin
+      report_error($sformatf("%s: DRAM commands for %s %0d cycles apart, at most %0d expected", what, page_text(page),
+                             widest, gap));
+    end
+  endtask
+
   // Victim ways and entries of misses that are alone in their slice
   task automatic victims_and_entries(int slice);
     int set = 260;
@@ -1743,6 +1800,16 @@ module pcm_tb;
     return words;
   endfunction
 
+  // Wait until the host has sent everything, then idle for the spacing
+  task automatic space_requests(int spacing);
+    if (spacing > 0) begin
+      while (host_busy != 0) begin
+        @(posedge clk);
+      end
+      wait_cycles(spacing);
+    end
+  endtask
+
   // Directed cases from files, one command a line. A page is written slice.set.tag in decimal, a line number in
   // decimal and byte enables in hex:
   //   read PAGE LINE [COUNT]                     queue COUNT reads of consecutive lines
@@ -1753,6 +1820,10 @@ module pcm_tb;
   //   expect_fetch PAGE WAY ENTRY                the latest fetch of the page went to this way and entry
   //   expect_eviction PAGE WAY ENTRY             the same for an eviction, where entry -1 is the highest
   //   idle CYCLES, drain, reset, dram_stall 0|1, flash_stall 0|1
+  //   space CYCLES                               send each later request CYCLES cycles after the one before
+  //   watch PAGE                                 record the cycles of the DRAM commands for the page from now on
+  //   expect_span PAGE COUNT CYCLES              the page's first COUNT DRAM commands left within CYCLES cycles
+  //   expect_gap PAGE CYCLES                     no two of the page's DRAM commands more than CYCLES cycles apart
   //   flash_latency MIN [MAX], dram_latency MIN [MAX]
   // Lines starting with # are comments. Every case ends with a drain.
   task automatic run_case_file(string path);
@@ -1769,6 +1840,7 @@ module pcm_tb;
     bit [63:0] be;
     bit [PAGE_BITS-1:0] page;
     bit page_given;
+    int spacing = 0;
 
     file = $fopen(path, "r");
     if (file == 0) begin
@@ -1797,7 +1869,7 @@ module pcm_tb;
         void'($sscanf(words[3], "%h", be));
       end
       count = 1;
-      if (command inside {"read", "expect_fetch", "expect_eviction"} && words.size() > 3) begin
+      if (command inside {"read", "expect_fetch", "expect_eviction", "expect_span"} && words.size() > 3) begin
         void'($sscanf(words[3], "%d", count));
       end else if (words.size() > 4) begin
         void'($sscanf(words[4], "%d", count));
@@ -1805,7 +1877,8 @@ module pcm_tb;
       if (page_given) begin
         page = make_page(slice, set, tag);
       end else if (command inside {"read", "write", "hold", "release", "wait_fetch", "wait_evict", "expect_fetches",
-                                   "expect_evictions", "expect_fetch", "expect_eviction"}) begin
+                                   "expect_evictions", "expect_fetch", "expect_eviction", "watch", "expect_span",
+                                   "expect_gap"}) begin
         report_error($sformatf("%s:%0d: %s needs a page as slice.set.tag", path, line_number, command));
         continue;
       end
@@ -1813,13 +1886,22 @@ module pcm_tb;
         "read": begin
           for (int i = 0; i < count; i++) begin
             void'(send_read(page, (number + i) % 64));
+            space_requests(spacing);
           end
         end
         "write": begin
           for (int i = 0; i < count; i++) begin
             void'(send_write(page, (number + i) % 64, be));
+            space_requests(spacing);
           end
         end
+        "space": void'($sscanf(words[words.size() > 1 ? 1 : 0], "%d", spacing));
+        "watch": begin
+          watching[page] = 1;
+          watched_cycles[page] = {};
+        end
+        "expect_span": expect_span(page, number, count, $sformatf("%s:%0d", path, line_number));
+        "expect_gap": expect_gap(page, number, $sformatf("%s:%0d", path, line_number));
         "expect_fetch": expect_flash(0, page, number, count, $sformatf("%s:%0d", path, line_number));
         "expect_eviction": expect_flash(1, page, number, count < 0 ? MSHR_ENTRIES + count : count,
                                         $sformatf("%s:%0d", path, line_number));
@@ -1858,6 +1940,8 @@ module pcm_tb;
       endcase
     end
     $fclose(file);
+    watching.delete();
+    watched_cycles.delete();
     flash_hold.delete();
     dram_stall = 0;
     flash_stall = 0;
