@@ -161,7 +161,7 @@ if {[llength $missing] > 0} {
 foreach level $levels {
   read_verilog [lindex [level_inputs $level $corner] 0]
 }
-link_design pcm_top
+link_design -hier pcm_top
 foreach level $levels {
   lassign [level_inputs $level $corner] netlist spef stage
   if {$stage ne "routed"} { continue }
@@ -204,6 +204,7 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_256x34 fakeregfile_64x64}
 report_checks -path_delay max -group_path_count 5 -format end -digits 3
 report_checks -path_delay min -group_path_count 5 -format end -digits 3
 report_checks -path_delay max -fields {slew cap fanout} -digits 3
+report_checks -path_delay min -fields {slew cap fanout} -digits 3
 set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
 set tns [expr {[sta::total_negative_slack_cmd max] * 1e9}]
 set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
