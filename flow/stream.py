@@ -20,6 +20,22 @@ def parse_arguments():
     return parser.parse_args()
 
 
+def def_placements(path):
+    """Location and orientation of each component of a DEF, in microns"""
+    placements = {}
+    units = 1000.0
+    pattern = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+    with open(path) as file:
+        for line in file:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            match = pattern.match(line)
+            if match:
+                name, _, x, y, orientation = match.groups()
+                placements[name] = (int(x) / units, int(y) / units, orientation)
+    return placements
+
+
 def main():
     arguments = parse_arguments()
 
@@ -45,28 +61,48 @@ def main():
     for gds in arguments.gds:
         layout.read(gds)
 
-    # Fill each partition from its own GDS. Its vias are renamed so that
-    # they cannot merge with the top's vias of the same name, and its kit
-    # cells take the shapes already read, to avoid doubling them.
+    # Fill each partition from its own GDS, cell for cell as drawn there.
+    # The top's vias take a prefix first, so that a partition's vias of the
+    # same name keep theirs, and the kit's cells, read already, are skipped.
+    # The DEF's copy of the partition is swapped for the GDS's.
+    if arguments.blocks:
+        for cell in layout.each_cell():
+            if cell.name.startswith("VIA_"):
+                cell.name = f"{arguments.top}_{cell.name}"
+    block_options = db.LoadLayoutOptions()
+    block_options.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
+    placements = def_placements(arguments.def_file)
     for gds in arguments.blocks:
         block = db.Layout()
         block.read(gds)
-        block_top = block.top_cell()
-        target = layout.cell(block_top.name)
-        if target is None:
-            print(f"stream: FAIL {block_top.name} of {gds} is not placed in {arguments.top}")
+        name = block.top_cell().name
+        placeholder = layout.cell(name)
+        if placeholder is None:
+            print(f"stream: FAIL {name} of {gds} is not placed in {arguments.top}")
             return 1
-        for cell in block.each_cell():
-            if cell.cell_index() == block_top.cell_index():
+        placeholder.name = f"{name}_placeholder"
+        layout.read(gds, block_options)
+        drawn = layout.cell(name)
+        width, height = drawn.dbbox().width(), drawn.dbbox().height()
+
+        # Place each copy as its DEF line says: a flipped copy (FS) is
+        # mirrored about its own lower edge
+        for instance in list(top.each_inst()):
+            if instance.cell_index != placeholder.cell_index():
                 continue
-            if cell.name.startswith("VIA_"):
-                cell.name = f"{block_top.name}_{cell.name}"
-            elif layout.cell(cell.name) is not None:
-                cell.clear_shapes()
-        mapping = db.CellMapping()
-        mapping.from_names_full(target, block_top)
-        target.copy_tree_shapes(block_top, mapping)
-        print(f"stream: {gds} merged into {block_top.name}")
+            instance_name = instance.property("NAME") or instance.property(1)
+            x, y, orientation = placements[instance_name] if instance_name in placements else (None, None, None)
+            if orientation == "N":
+                trans = db.DCplxTrans(1.0, 0.0, False, x, y)
+            elif orientation == "FS":
+                trans = db.DCplxTrans(1.0, 0.0, True, x, y + height)
+            else:
+                print(f"stream: FAIL {instance_name or name}: orientation {orientation} is not handled")
+                return 1
+            instance.cell_index = drawn.cell_index()
+            instance.dcplx_trans = trans
+        layout.delete_cell(placeholder.cell_index())
+        print(f"stream: {gds} merged into {name}")
 
     # Keep the top's tree alone, which drops the kit's unused cells
     result = db.Layout()
