@@ -243,7 +243,14 @@ def check_sram_power(signoff_dir):
         if None in columns.values():
             faults.append(f"{path}: no instance, cell and total columns in {rows[0] if rows else 'an empty file'}")
             continue
-        scale = 1e3 if re.search(r"\(w\)|\bw\b", header[columns["total"]]) else 1.0
+        unit = header[columns["total"]]
+        if re.search(r"\(w\)|(^|[^a-z])w$", unit):
+            scale = 1e3
+        elif re.search(r"\(mw\)|(^|[^a-z])mw$", unit):
+            scale = 1.0
+        else:
+            faults.append(f"{path}: no unit in the column {rows[0][columns['total']]}")
+            continue
         for row in rows[1:]:
             if len(row) != len(header):
                 faults.append(f"{path}: unreadable row {row[:3]}")
