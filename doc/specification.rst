@@ -943,10 +943,10 @@ figure                                 target                 measured          
 hit latency                            10 cycles at most      9 cycles                              ``test=latency``
 read latency                           5 cycles at most       2 cycles                              ``test=latency``
 throughput                             64 GB/s at least       64.00 GB/s                            ``test=workload``
-cells, slice, synthesized              21,000                 15,608                                ``make synth-pcm_slice``
+cells, slice, synthesized              21,000                 15,682                                ``make synth-pcm_slice``
 cells, miss buffer, synthesized        18,000                 15,960                                ``make synth-pcm_missbuf``
-cells, top, synthesized                18,000                 37,997                                ``make synth-pcm_top``
-cells, total, synthesized              116,000                116,389                               the three above
+cells, top, synthesized                14,000                 38,047                                ``make synth-pcm_top``
+cells, total, synthesized              116,000                116,735                               the three above
 ``MSHR_ENTRIES``                       nearest 116,000 cells  18                                    synthesis sweep of both partitions
 setup slack at SS, slice               0 ps                   +5.1 ps before repair                 ``make synth-pcm_slice``
 setup slack at SS, miss buffer         0 ps                   -7.8 ps before repair                 ``make synth-pcm_missbuf``
@@ -954,13 +954,13 @@ setup slack at SS, top                 0 ps                   +27.2 ps before re
 SLVT share of cells                    35% at most            3.2%, 1.1% and 0.6%                   synthesis of slice, miss buffer
                                                                                                     and top
 utilization at the start of placement  53%                    52.9% slice, 52.9% miss buffer        ``make floorplan-LEVEL``
-cells, placed                          \-                     16,586 slice, 17,650 miss buffer      ``make place-LEVEL``
-setup slack at SS, placed              0 ps                   +58.0 ps slice, +51.1 ps miss buffer  ``make place-LEVEL``
-cells, routed with hold repair         \-                     17,946 slice, 24,904 miss buffer      ``make final-LEVEL``
-setup slack at SS, routed              0 ps                   +137 ps slice, +90 ps miss buffer     whole sign-off of each partition
+cells, placed                          \-                     16,670 slice, 17,650 miss buffer      ``make place-LEVEL``
+setup slack at SS, placed              0 ps                   +53.0 ps slice, +51.1 ps miss buffer  ``make place-LEVEL``
+cells, routed with hold repair         \-                     17,973 slice, 24,904 miss buffer      ``make final-LEVEL``
+setup slack at SS, routed              0 ps                   +123 ps slice, +90 ps miss buffer     whole sign-off of each partition
 die                                    2:1                    580.64 x 290.32 um, fixed at freeze   ``flow/settings.tcl``
 static IR, top                         2.5%                   to be measured                        \-
-static IR, each partition              0.5%                   0.40% slice, 0.28% miss buffer        whole sign-off of each partition
+static IR, each partition              0.5%                   0.34% slice, 0.28% miss buffer        whole sign-off of each partition
 static IR, sensor rail                 2%                     to be measured                        \-
-SRAM power, highest                    3 mW                   to be measured                        \-
+SRAM power, highest                    3 mW                   1.333 mW (PLRU file), estimate        ``make check-targets``
 =====================================  =====================  ====================================  ==================================

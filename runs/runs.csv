@@ -39,3 +39,16 @@ se-1,pcm_top,signoff,21.1,n/a,-258.7,n/a,n/a,88368.0,slack electrical and crossi
 gatesim-1,pcm_missbuf,signoff,n/a,n/a,n/a,n/a,n/a,n/a,bench and gatesim only after 9dfe475 and 688dacc; gatesim 24 of 24 pass (before: 0 of 24)
 signoff-2,pcm_slice,signoff,88.2,n/a,12.4,n/a,0,7103.9,whole run with --record after 9dfe475 and 688dacc; every check passes, record failed only on its stale pending row (since removed)
 signoff-2,pcm_missbuf,signoff,90.3,n/a,11.3,n/a,0,11081.2,whole run with --record after 9dfe475 and 688dacc; every check passes, record failed only on its stale pending row (since removed)
+eco-1,pcm_top,final,17.4,0.0,10.5,0,0,n/a,repair stage on route-3 at 442d54a: hold split on the divider's scan link and six scan_mode repeaters; 83867 cells
+signoff-3,pcm_slice,signoff,88.2,n/a,12.4,n/a,0,n/a,whole run on the layouts of 9d52628 before the slice's RTL change; SIGNOFF PASS
+signoff-3,pcm_missbuf,signoff,90.3,n/a,11.3,n/a,0,n/a,whole run started before the slice's RTL change landed in the tree mid-run; FAIL: bench coverage gatesim on the case plru_behind_hit; void
+route-4,pcm_slice,final,102.4,0.0,13.2,0,0,7099.9,after a342397 (RTL freeze); 17973 cells
+route-4,pcm_missbuf,final,79.3,0.0,11.8,0,0,11081.2,layout unchanged by the freeze; 24904 cells
+route-4,pcm_top,global_route,-141.5,-142.4,-384.4,0,n/a,87853.9,hclk scan chain's first flop timed from scan_in on clk; route stopped at the -100 ps floor
+route-5,pcm_top,final,36.1,0.0,10.0,0,0,89220.9,after 85545b5 4e46c68 e1decf4: scan inputs split off the clock source net; hclk chain ports on hclk; repair stage mends missed hold only; 92567 cells
+signoff-4,pcm_slice,signoff,123.3,n/a,12.2,n/a,0,7100.3,whole run on route-4; every check passes but record (setup figure moved from 0.088 to 0.123 ns)
+signoff-4,pcm_missbuf,signoff,90.3,n/a,11.3,n/a,0,11081.2,whole run on route-4; SIGNOFF PASS
+signoff-5,pcm_slice,signoff,123.3,n/a,12.2,n/a,0,7100.3,whole run with --record on route-4; SIGNOFF PASS
+signoff-6,pcm_top,signoff,n/a,n/a,n/a,n/a,n/a,89220.9,whole run with --record on route-5; read before its end: FAIL structure (111 unread inputs and 5 constant outputs) lvs (merged GDS) slack (scan shift output hold -397.6 ps at scan_out[62]) electrical (slew 0.334 ns); setup and functional hold met; ir drc routing macros clocks sdc constrained exceptions levels not reported
+st-1,pcm_top,signoff,n/a,n/a,n/a,n/a,n/a,n/a,structure only with the [[allow]] list of c91111e; PASS 7 of 7
+ci-function-2,all,signoff,n/a,n/a,n/a,n/a,n/a,n/a,lock design bench coverage mutants at every level with the cases of d6db710; PASS; survivors slice 108 109; miss buffer 7 27; top 18 94 97 103

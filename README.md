@@ -13,65 +13,80 @@ ASAP7 for 1.0 GHz at the SS corner as three levels: `pcm_top`, `pcm_slice`
 
 ![Routed top level](doc/layout.png)
 
-**Status: not signed off.** Every level is routed and streamed to GDS. The
-partitions pass every check of their second whole sign-off (run signoff-2)
-but record, which failed only on a pending row that the run itself made
-stale; the top's whole sign-off has not run yet. The RTL is not frozen.
-Figures come from the layouts built with the scripts of commit `87a86a3`,
-and the testbench figures from the RTL at that commit.
+**Status: RTL frozen; partitions signed off, top not signed off.** The RTL is
+frozen at commit `a342397`, and the die outline is fixed at 580.64 x 290.32 um
+(derived in `doc/specification.rst`, Die). Both partitions read SIGNOFF PASS in
+their whole runs (`pcm_slice` signoff-5, `pcm_missbuf` signoff-4). The top's first whole run (signoff-6, on
+the layout of `e1decf4`) FAILed structure, lvs, slack and electrical; each miss
+is fixed in the tree since or listed, and the top's next whole run is open.
+Layout figures come from the layouts built with the flow of commit `e1decf4`
+on the RTL of `a342397`; the testbench figures from the RTL of `a342397`.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock at SS, 0.63 V, 100 C | 1.0 GHz | routed setup slack +88 ps slice, +90 ps miss buffer (sign-off); +17 ps top (flow) | signoff-2, route-3 |
-| hold | 0 ps or more | +12.4 ps slice, +11.3 ps miss buffer; top -259 ps on one scan link | signoff-2, se-1 |
+| clock at SS, 0.63 V, 100 C | 1.0 GHz | setup slack +123 ps slice, +90 ps miss buffer (sign-off); top setup met in both modes at every corner (sign-off) | signoff-5, signoff-4, signoff-6 |
+| hold | 0 ps or more | +12.2 ps slice, +11.3 ps miss buffer (sign-off); top functional hold met; scan shift -0.398 ns at `scan_out[62]`, fixed in the SDC since | signoff-5, signoff-4, signoff-6 |
 | hit latency | 10 cycles at most | 9 cycles | testbench `+test=latency` |
 | read latency | 5 cycles at most | 2 cycles | testbench `+test=latency` |
 | throughput | 64 GB/s | 64.00 GB/s | testbench `+test=workload` |
-| cells | about 116,000 | 116,344 synthesized; 140,289 placed (taps, scan and port buffers) | `make synth-LEVEL`, `make place-LEVEL` |
-| SRAM macros | 35 | 35 | RTL |
-| partition utilization at placement | 53% | 52.9% slice, 52.9% miss buffer | `make check-floorplan-LEVEL` |
-| outline | 2:1 | 580.6 x 290.3 um, planned; fixed at RTL freeze | `flow/settings.tcl` |
-| SLVT share | 35% at most | 2.2% slice, 0.5% miss buffer (placed) | `make check-targets` |
-| static IR drop, partitions | 0.5% each | 0.40% slice, 0.28% miss buffer | signoff-1 |
-| static IR drop, top and sensor rail | 2.5%, 2% | not measured yet | |
-| SRAM power | 3 mW each | 5.4 mW for the slice's seven SRAMs together, estimate | signoff-1 |
+| cells | about 116,000 | 116,735 synthesized; 140,424 placed, 189,363 final (taps, scan enable trees, port buffers, clock trees, hold buffers) | `make synth-LEVEL`, route-4, route-5 |
+| SRAM macros | 35 | 35 | `make check-targets` |
+| partition utilization at placement | 53% | 52.9% slice, 52.9% miss buffer | `make check-targets` |
+| outline | 2:1 | 580.64 x 290.32 um, fixed at freeze | `doc/specification.rst` |
+| SLVT share | 35% at most | 1.2% of the final cells | `make check-targets` |
+| static IR drop, partitions | 0.5% each | 0.34% slice, 0.28% miss buffer | signoff-5, signoff-4 |
+| static IR drop, core rails summed, and sensor rail | 3%, 2% | not measured: the top's IR result of signoff-6 was not read | `make check-targets` |
+| SRAM power | 3 mW each | 1.333 mW worst (the slice's PLRU file) (estimate: typical-only SRAM views) | `make check-targets` |
+| scan shift | every chain | 64 chains at the top, 6 in the slice, 14 in the miss buffer, shift in exactly their length through the final netlists | `make check-LEVEL-scan-shift` |
+| no unknown control output after reset | none | 0 over 2,571 `clk` and 641 `hclk` cycles | `make check-pcm_top-four-state` |
+| flat timing across the levels | met | fails: functional hold -14 ps at one DRAM read data port register, partitions clocked 104 ps after the top's registers (limit 50) | `make check-pcm_top-flat-timing` |
 
 Run names are those of `runs/runs.csv`, whose records in `runs/` give the
-paths and reports. Figures that rest on the typical-only SRAM views are
-estimates. The placed total is above the requirement's estimate because of the
-tap cells, the scan enable trees and the port buffers that placement adds; the
-synthesized total sets `MSHR_ENTRIES` to 18.
+causes, fixes and report lines; `runs/signoff.csv` holds the figures that the
+sign-off command recorded. Figures that rest on the typical-only SRAM views
+are estimates. The synthesized total sets `MSHR_ENTRIES` to 18; the placed and
+final totals are above the requirement's estimate because of what placement,
+the clock trees and hold repair add.
 
 ## What is closed and what is open
 
 Closed:
 
-- the specification, interface, integration notes and review table in `doc/`
+- the specification, interface, integration notes and review table in `doc/`,
+  with RTL freeze and the die outline in the specification
 - the two Murphi models (`make model`), whose removed fixes each give a
-  counterexample (`make model-faults`); every counterexample plays as a
-  testbench case
-- the RTL of every unit at full size, with the testbench's twelve runs passing,
-  coverage of 100% of lines and at least 99.8% of branches at every level (a
-  coverage run at commit `fd081e7`), and mutants caught (slice 30 of 30,
-  miss buffer 28 of 30, top 28 of 30)
+  counterexample (`make model-faults`), each played as a testbench case
+- the RTL of every unit at full size; the testbench's twelve runs pass, with
+  100% of lines and branches covered at the partitions, and every listed
+  testbench miss fixed before freeze
 - constraints of both modes at every level, synthesis with equivalence proofs,
-  floorplans, power grids, scan chains, placement, clock trees, routing and GDS
-  of every level
-- the four-state simulation and the scan shift simulation of both partitions
+  floorplans, power grids, scan chains, placement, clock trees, routing, the
+  top's repair stage and GDS of every level, with the partitions' GDS merged
+  into the top's
+- the whole sign-off of both partitions (SIGNOFF PASS)
+- the four-state simulation and the scan shift of every chain of every level
+  on the final netlists
 
 Open, each listed in `signoff/pending` with its figure:
 
-- the top's whole sign-off, with a hold miss on the clock divider's scan link, a
-  slew miss on `scan_mode` and the levels check
-- a clean whole run of each partition, now that its figures are recorded in
-  `runs/signoff.csv`
-- two listed testbench misses in `tests/cases/known_misses.list`: the PLRU
-  victim of a miss directly behind a hit in the same set, and the eviction
-  entry of a miss directly behind another miss
-- the project's flat timing, the top's scan shift and the target script on the
-  routed top; RTL freeze and the die outline
+- the top's next whole sign-off, after these misses of signoff-6: structure
+  (unread inputs and constant outputs, now listed under `[[allow]]`), lvs (the
+  merged GDS lacked the partitions' cells and misplaced the north row, now
+  fixed in `flow/stream.py`), output hold at `scan_out[62]` in scan shift
+  (fixed in the scan shift SDC) and one slew of 0.334 ns against 0.32 at a
+  repair buffer
+- flat timing: a 14 ps functional hold miss and the partitions' clock
+  insertion 104 ps after the top's, against the 50 ps that the flat timing
+  script allows
+- the placed total of 140,424 cells against the requirement's estimate of
+  about 116,000
+- the top's IR drop and the sensor rail's, which the target script reads
+  from the top's whole run
+- seven surviving mutants whose changes do not reach the ports
+  (`runs/2026-12-20-freeze-and-signoff.rst`); the locked planned sizes, which
+  are not the requirement's (`lock-planned-cells`)
 
 ## Building
 
@@ -84,10 +99,13 @@ project's sign-off. `build/` may be a link to a cache folder.
 |---|---|
 | `make synth-LEVEL` | netlist and reports in `build/LEVEL/synth/` |
 | `make place-LEVEL` | floorplan, scan, power grid and placement in `build/LEVEL/layout/` |
-| `make final-LEVEL` | clock tree, routing, GDS and views in `build/LEVEL/final/` |
+| `make final-LEVEL` | clock tree, routing, repair (top), GDS and views in `build/LEVEL/final/` |
+| `make signoff` | every level to GDS, `signoff run` on each level in turn, then the own checks |
 | `make model` | both Murphi models, outside CI |
 | `make own-checks` | scan shift, four-state simulation, flat timing and target scripts |
 | `make picture` | `doc/layout.png` from the routed top |
-| `.ci/run` | the checks that every landing passes |
+| `.ci/run` | the checks that every landing passes, coverage among them |
 
-Every level is judged by `signoff run signoff/LEVEL.toml`.
+Every level is judged by `signoff run signoff/LEVEL.toml`; `make signoff`
+writes each run to `build/signoff/full-LEVEL`, where the top and the own
+checks read them.
