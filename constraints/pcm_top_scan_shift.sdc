@@ -33,9 +33,28 @@ set_input_delay {*}$on_hclk -min 0 $ahb_inputs
 set_output_delay {*}$on_hclk -max $port_delay $ahb_outputs
 set_output_delay {*}$on_hclk -min 0 $ahb_outputs
 
-# Ports on clk: CXL, DRAM, flash, alarm, test and resets
-set clk_inputs [get_ports {cxl_* dram_* flash_* scan_en scan_mode scan_in*} -filter "direction == input"]
-set clk_outputs [get_ports {cxl_* dram_* flash_* ot_alarm scan_out*} -filter "direction == output"]
+# Ports on clk: CXL, DRAM, flash, alarm, test and resets. The hclk chain
+# (62) shifts on hclk, so its ports are timed there.
+set hclk_scan_chain 62
+set scan_chains 64
+set clk_scan_in {}
+set clk_scan_out {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  if {$chain != $hclk_scan_chain} {
+    lappend clk_scan_in "scan_in\[$chain\]"
+    lappend clk_scan_out "scan_out\[$chain\]"
+  }
+}
+set clk_inputs [concat [get_ports {cxl_* dram_* flash_* scan_en scan_mode} -filter "direction == input"] \
+  [get_ports $clk_scan_in]]
+set clk_outputs [concat [get_ports {cxl_* dram_* flash_* ot_alarm} -filter "direction == output"] \
+  [get_ports $clk_scan_out]]
+set hclk_scan_in [get_ports "scan_in\[$hclk_scan_chain\]"]
+set hclk_scan_out [get_ports "scan_out\[$hclk_scan_chain\]"]
+set_input_delay {*}$on_hclk -max $port_delay $hclk_scan_in
+set_input_delay {*}$on_hclk -min 0 $hclk_scan_in
+set_output_delay {*}$on_hclk -max $port_delay $hclk_scan_out
+set_output_delay {*}$on_hclk -min 0 $hclk_scan_out
 set_input_delay {*}$on_clk -max $port_delay $clk_inputs
 set_input_delay {*}$on_clk -min 0 $clk_inputs
 set_output_delay {*}$on_clk -max $port_delay $clk_outputs
