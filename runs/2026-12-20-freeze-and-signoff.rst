@@ -98,8 +98,9 @@ lines, branches        100%, 100%     100%, 100%
 mutants, all, control  100%, 90%      93.3%, 85%
 =====================  =============  ===============
 
-The top's first whole run (signoff-6, on route-5, started at 22:49 and
-read by the checks below as far as they had reported) failed four checks::
+The top's first whole run (signoff-6, on route-5) was stopped after two and a
+half hours, with ir, routing, macros, clocks, sdc, constrained, exceptions and
+levels still to report. By then it had failed five checks::
 
   FAIL  structure    4 of 6 items passed
         fail constant_output: 5 constant outputs not listed under [[allow]] what = "constant_output": hrdata[26], hrdata[27], hrdata[29], hrdata[31], hresp
@@ -110,6 +111,8 @@ read by the checks below as far as they had reported) failed four checks::
         fail slew/func/SS: 1 pins over; worst rebuffer11648/A 0.3342 ns (at most 0.32)
   FAIL  slack        39 of 42 items passed
         fail output_hold/scan_shift/SS: -0.39759 ns (at least 0), u_ahb_registers.stale_shadow[4]$_DFFE_PP_/QN to scan_out[62]
+  FAIL  drc          2 of 29 items passed
+        fail rule/M1.A.1: 68305 of 'Min. area of M1 : 504nm2' at (298.16, 109.31) in pcm_top, ...
 
 Setup passed in both modes at every corner, and so did functional hold. Lock,
 size, design, equiv, rtl, bench, coverage, crossings, placement, gatesim (24
@@ -125,7 +128,8 @@ each partition's own GDS in for the DEF's copy and places each copy from its
 DEF line; the merged slice and miss buffer then hold the same 197 and 166
 cells and the same shapes on every layer as their own GDS. The output hold
 miss is the scan shift SDC's version of the hclk chain's ports, fixed as in
-the functional SDC. The slew miss sits on a repair buffer whose input the flow's own report
+the functional SDC. The drc markers cluster in the spine under the north row,
+where the old stream had put the mirrored slices over the top's own cells. The slew miss sits on a repair buffer whose input the flow's own report
 already lists at 0.363 ns: the top skips slew repair on the global routes, and
 the repair stage mends only the net of ``scan_mode``.
 
@@ -178,11 +182,10 @@ specification does not give.
 Not checked
 -----------
 
-The top's whole run was not finished when the stop came: ir, drc, routing,
-macros, clocks, sdc, constrained, exceptions and levels had not reported, so
-the top's and the sensor rail's IR drop are not measured and the target
-script fails on them. Its drc read the GDS from before the stream was
-fixed. No whole run has yet read the top's new GDS, the ``[[allow]]`` list or
+The top's whole run was stopped before ir, routing, macros, clocks, sdc,
+constrained, exceptions and levels reported, so the top's and the sensor
+rail's IR drop are not measured and the target script fails on them. Its lvs
+and drc read the GDS from before the stream was fixed. No whole run has yet read the top's new GDS, the ``[[allow]]`` list or
 the scan shift SDC, and the top's layout still has the 0.334 ns slew. The
 two new test cases were run through bench, coverage and mutants at every
 level (ci-function), not through gate simulation. SRAM paths and power rest on

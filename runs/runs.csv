@@ -49,6 +49,6 @@ route-5,pcm_top,final,36.1,0.0,10.0,0,0,89220.9,after 85545b5 4e46c68 e1decf4: s
 signoff-4,pcm_slice,signoff,123.3,n/a,12.2,n/a,0,7100.3,whole run on route-4; every check passes but record (setup figure moved from 0.088 to 0.123 ns)
 signoff-4,pcm_missbuf,signoff,90.3,n/a,11.3,n/a,0,11081.2,whole run on route-4; SIGNOFF PASS
 signoff-5,pcm_slice,signoff,123.3,n/a,12.2,n/a,0,7100.3,whole run with --record on route-4; SIGNOFF PASS
-signoff-6,pcm_top,signoff,n/a,n/a,n/a,n/a,n/a,89220.9,whole run with --record on route-5; read before its end: FAIL structure (111 unread inputs and 5 constant outputs) lvs (merged GDS) slack (scan shift output hold -397.6 ps at scan_out[62]) electrical (slew 0.334 ns); setup and functional hold met; ir drc routing macros clocks sdc constrained exceptions levels not reported
+signoff-6,pcm_top,signoff,n/a,n/a,n/a,n/a,n/a,89220.9,whole run with --record on route-5; read before its end: FAIL structure (111 unread inputs and 5 constant outputs) lvs (merged GDS) slack (scan shift output hold -397.6 ps at scan_out[62]) electrical (slew 0.334 ns); setup and functional hold met; drc (old GDS); stopped after 2.5 h before ir routing macros clocks sdc constrained exceptions levels reported
 st-1,pcm_top,signoff,n/a,n/a,n/a,n/a,n/a,n/a,structure only with the [[allow]] list of c91111e; PASS 7 of 7
 ci-function-2,all,signoff,n/a,n/a,n/a,n/a,n/a,n/a,lock design bench coverage mutants at every level with the cases of d6db710; PASS; survivors slice 108 109; miss buffer 7 27; top 18 94 97 103

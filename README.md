@@ -17,8 +17,9 @@ ASAP7 for 1.0 GHz at the SS corner as three levels: `pcm_top`, `pcm_slice`
 frozen at commit `a342397`, and the die outline is fixed at 580.64 x 290.32 um
 (derived in `doc/specification.rst`, Die). Both partitions read SIGNOFF PASS in
 their whole runs (`pcm_slice` signoff-5, `pcm_missbuf` signoff-4). The top's first whole run (signoff-6, on
-the layout of `e1decf4`) FAILed structure, lvs, slack and electrical; each miss
-is fixed in the tree since or listed, and the top's next whole run is open.
+the layout of `e1decf4`) failed structure, lvs, drc, slack and electrical and
+was stopped before ir, clocks and levels reported; each miss is fixed in the
+tree since or listed, and the top's next whole run is open.
 Layout figures come from the layouts built with the flow of commit `e1decf4`
 on the RTL of `a342397`; the testbench figures from the RTL of `a342397`.
 
@@ -37,7 +38,7 @@ on the RTL of `a342397`; the testbench figures from the RTL of `a342397`.
 | outline | 2:1 | 580.64 x 290.32 um, fixed at freeze | `doc/specification.rst` |
 | SLVT share | 35% at most | 1.2% of the final cells | `make check-targets` |
 | static IR drop, partitions | 0.5% each | 0.34% slice, 0.28% miss buffer | signoff-5, signoff-4 |
-| static IR drop, core rails summed, and sensor rail | 3%, 2% | not measured: the top's IR result of signoff-6 was not read | `make check-targets` |
+| static IR drop, core rails summed, and sensor rail | 3%, 2% | not measured: signoff-6 was stopped before its ir check reported | `make check-targets` |
 | SRAM power | 3 mW each | 1.333 mW worst (the slice's PLRU file) (estimate: typical-only SRAM views) | `make check-targets` |
 | scan shift | every chain | 64 chains at the top, 6 in the slice, 14 in the miss buffer, shift in exactly their length through the final netlists | `make check-LEVEL-scan-shift` |
 | no unknown control output after reset | none | 0 over 2,571 `clk` and 641 `hclk` cycles | `make check-pcm_top-four-state` |
@@ -72,9 +73,9 @@ Closed:
 Open, each listed in `signoff/pending` with its figure:
 
 - the top's next whole sign-off, after these misses of signoff-6: structure
-  (unread inputs and constant outputs, now listed under `[[allow]]`), lvs (the
-  merged GDS lacked the partitions' cells and misplaced the north row, now
-  fixed in `flow/stream.py`), output hold at `scan_out[62]` in scan shift
+  (unread inputs and constant outputs, now listed under `[[allow]]`), lvs and
+  drc (the merged GDS lacked the partitions' cells and misplaced the north
+  row, now fixed in `flow/stream.py`), output hold at `scan_out[62]` in scan shift
   (fixed in the scan shift SDC) and one slew of 0.334 ns against 0.32 at a
   repair buffer
 - flat timing: a 14 ps functional hold miss and the partitions' clock
