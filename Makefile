@@ -73,6 +73,7 @@ $(foreach level,$(LEVELS),$(eval $(call ci_function_level,$(level))))
 # Continuous integration: the slice through placement, its netlist proved
 # against the RTL, and every level's constraints judged before routing
 ci-flow:
+	python3 scripts/bump_pads.py --check
 	$(MAKE) synth-pcm_slice synth-pcm_missbuf synth-pcm_top
 	$(MAKE) place-pcm_slice
 	$(MAKE) check-floorplan-pcm_slice

@@ -1,4 +1,4 @@
-include = ["signoff/pcm_top.limits.toml", "signoff/pcm_top.bumps.toml"]
+include = ["signoff/pcm_top.limits.toml", "signoff/pcm_top.pads.toml"]
 design = "design.json"
 
 # The flat top runs long in gate simulation and extraction
