@@ -45,7 +45,7 @@ foreach macro $kit_macros {
 read_lef $sensor_lef
 if {[info exists block_levels]} {
   foreach block $block_levels {
-    read_lef build/$block/layout/$block.lef
+    read_lef build/$block/final/$block.lef
   }
 }
 set def_file [expr {$stage eq "start" ? $start_def : $placed_def}]

@@ -175,7 +175,7 @@ def check_channels(top, slice_faults):
     boxes = {}
     for name, master, location, orientation in top.components:
         if master in PARTITIONS:
-            width, height = lef_size(f"build/{master}/layout/{master}.lef", master)
+            width, height = lef_size(f"build/{master}/final/{master}.lef", master)
             if orientation in ("E", "W", "FE", "FW"):
                 width, height = height, width
             boxes[name] = (location[0], location[1], location[0] + width, location[1] + height)
