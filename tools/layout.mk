@@ -18,7 +18,7 @@ LAYOUT_SENSOR := views/sensor/make_views.py views/sensor/pcm_thermal_sensor.lef 
 LAYOUT_floorplan := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_cells.tcl \
   flow/check_macros.tcl flow/keep_outs.tcl flow/top_macros.tcl flow/top_pins.tcl $(LAYOUT_SENSOR)
 LAYOUT_scan := flow/scan_replace.tcl flow/scan_cells.tcl
-LAYOUT_power := flow/power.tcl flow/top_power.tcl signoff/pcm_top.bumps.toml
+LAYOUT_power := flow/power.tcl
 LAYOUT_global_place := flow/global_place.tcl flow/scan_stitch.tcl flow/top_regions.tcl
 LAYOUT_detail_place := flow/detail_place.tcl
 LAYOUT_clock_tree := flow/clock_tree.tcl flow/report_timing.tcl
@@ -45,6 +45,10 @@ LAYOUT_PREVIOUS_clock_tree := detail_place
 LAYOUT_PREVIOUS_route := clock_tree
 LAYOUT_PREVIOUS_final := route
 LAYOUT_PREVIOUS_abstract := final
+
+# Only the top sources its own grid and bump sites, so a change there
+# leaves the partitions' layouts as they are
+LAYOUT_power_pcm_top := flow/top_power.tcl signoff/pcm_top.bumps.toml
 
 # The top repairs the last misses on its routed layout before it writes
 # the final views
