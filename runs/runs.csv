@@ -60,3 +60,6 @@ route-6,pcm_top,final,35.1,0.0,10.0,0,0,89358.0,after a905e8e: each partition's 
 signoff-8,pcm_slice,signoff,123.3,n/a,12.2,n/a,0,7100.3,whole run with --record on the layout of a905e8e (unchanged from route-4); SIGNOFF PASS
 signoff-8,pcm_missbuf,signoff,90.3,n/a,11.3,n/a,0,11081.2,whole run with --record on the layout of a905e8e (unchanged from route-4); SIGNOFF PASS
 signoff-8,pcm_top,signoff,32.0,n/a,8.8,n/a,0,89358.0,whole run with --record on route-6; 24 checks passed (lvs drc electrical slack grid among them); FAIL ir (VDD 3.18% and VSS 3.68% against 2.5%); ended when the session stopped before routing macros levels reported; not signed off
+signoff-9,pcm_slice,signoff,123.3,n/a,12.2,n/a,0,7100.3,whole run with --record at c155ead on the layout rebuilt from committed files (same figures as route-4 and signoff-8); SIGNOFF PASS
+signoff-9,pcm_missbuf,signoff,90.3,n/a,11.3,n/a,0,11081.2,whole run with --record at c155ead on the layout rebuilt from committed files (same figures as route-4 and signoff-8); SIGNOFF PASS
+signoff-9,pcm_top,signoff,32.0,n/a,8.8,n/a,0,89358.0,whole run with --record at c155ead on the rebuilt layout of route-6 (pads in the drop analysis); ran to its end in 3 h 7 min; 28 passed; FAIL ir (VSS 2.92% against 2.5%; VDD 2.43%); routing macros levels pass; not signed off
