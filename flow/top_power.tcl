@@ -13,13 +13,16 @@ add_global_connection -net VSS_SNS -inst_pattern {^u_sensor$} -pin_pattern {^VSS
 global_connect
 
 # Bump sites on a square grid, with a row through the sensor and a column
-# on each side of it. M9 pairs run through the columns, M8 pairs between
-# the rows, each pair centred on its line with VDD on the west or south side.
+# on each side of it. M9 pairs run through the columns and M8 pairs through
+# the rows, each pair centred on its line with VDD on the west or south side,
+# so that every bump's M9 strap meets its own rail's M8 strap under the pad
+# (with the M8 pairs between the rows, a bump's current ran 9.5 um along the
+# thin M9 before it reached M8).
 set strap 1.6
 set column_x0 [expr {fmod($sensor_x - $bump_pitch / 2, $bump_pitch)}]
 set row_y0 [expr {fmod($sensor_y, $bump_pitch)}]
 set m9_offset [expr {fmod($column_x0 - $strap - $core_x0 + $bump_pitch, $bump_pitch)}]
-set m8_offset [expr {fmod($row_y0 + $bump_pitch / 2 - $strap - $core_y0 + $bump_pitch, $bump_pitch)}]
+set m8_offset [expr {fmod($row_y0 - $strap - $core_y0 + $bump_pitch, $bump_pitch)}]
 
 # Rails on M1 and M2, a mesh on M5 and M6 where the top has rows, straps on
 # M7 over everything, and the M8 and M9 pairs that carry the bumps
@@ -50,7 +53,10 @@ define_pdn_grid -name memories -macro -cells {fakeregfile_64x64} -voltage_domain
 add_pdn_connect -grid memories -layers {M4 M5}
 
 # Keep the core grid off the sensor body while it is built, since the
-# sensor's supply pins lie on M7 and its signal pins on M6
+# sensor's supply pins lie on M7 and its signal pins on M6, and keep the core
+# M8 pair of the sensor's row off the stretch between the sensor's two bump
+# sites, where the sensor's own M8 straps run (drawn below, 2.4 um either
+# side of the row), with one strap width to spare
 set sensor [$block findInst u_sensor]
 set body [$sensor getBBox]
 set blocked {}
@@ -58,6 +64,12 @@ foreach layer {M6 M7 M8} {
   lappend blocked [odb::dbObstruction_create $block [$tech findLayer $layer] \
     [$body xMin] [$body yMin] [$body xMax] [$body yMax]]
 }
+set row_x0 [expr {round(($sensor_x - $bump_pitch / 2 - 3 * $strap) * $dbu)}]
+set row_x1 [expr {round(($sensor_x + $bump_pitch / 2 + 3 * $strap) * $dbu)}]
+set row_y0_dbu [expr {round(($sensor_y - 4 * $strap) * $dbu)}]
+set row_y1_dbu [expr {round(($sensor_y + 4 * $strap) * $dbu)}]
+lappend blocked [odb::dbObstruction_create $block [$tech findLayer M8] \
+  $row_x0 $row_y0_dbu $row_x1 $row_y1_dbu]
 pdngen
 foreach obstruction $blocked {
   odb::dbObstruction_destroy $obstruction
