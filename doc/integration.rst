@@ -186,6 +186,30 @@ sees them as nets of their own. The package must bring the pair to the analog
 supply. The rail may drop 2% (14 mV), which leaves 9.3 ohm for each of the two
 paths from bump to pin.
 
+Core supply
+-----------
+
+The core's bumps stand on a 35 um grid over the whole block, ``VDD`` and ``VSS``
+alternating from site to site in both directions, at the sites listed in
+``signoff/pcm_top.bumps.toml``. The power stage writes that list from its grid
+and stops when the committed copy differs. Every core bump lands on a pad at
+least 16 um long over its own rail's 1.6 um M9 strap, which runs north to south
+through the bump's column 1.6 um west (``VDD``) or east (``VSS``) of the site,
+and the pad must contact the strap along those 16 um. The rail's M8 strap
+crosses under the middle of the pad. The drop analysis feeds each bump at
+points every 2 um along the strap under its pad (``signoff/pcm_top.pads.toml``,
+which ``scripts/bump_pads.py`` writes from the site list). M9 is thin: on the
+grid of route-6, fed at one spot a bump, the analysis read 3.18% (``VDD``) and
+3.68% (``VSS``) instead of 2.43% and 2.92% along the pads (signoff-8 and
+signoff-9), so a pad that contacts its strap at one spot only gives a much
+larger drop than the top's budget assumes.
+
+The first and last rows of sites stand 5.16 um inside the south and north edges
+of the outline, so a 16 um pad there reaches 2.84 um past it. The analysis counts
+only the part of those pads inside the outline. The chip's bump map must either
+allow that overhang or move those rows inward, and the drop without them has not
+been analysed.
+
 Port timing
 -----------
 

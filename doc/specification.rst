@@ -761,20 +761,46 @@ Power
 
 ASAP7 runs at 0.7 V on ``VDD`` and ``VSS``. The partitions route and strap on M1
 to M6 and bring their supply pins out on M6. The top routes signals on M1 to M7,
-straps on M7 over the partitions, and lands the bumps on M8 and M9. Bumps stand
-on a 35 um grid with ``VDD`` and ``VSS`` alternating, and those points are the
-sources for the drop analysis.
+straps on M7 over the partitions, and carries the bumps on M8 and M9. Bumps stand
+on a 35 um grid with ``VDD`` and ``VSS`` alternating from site to site. A pair of
+1.6 um M9 straps runs north to south through every column of sites and a pair
+of 1.6 um M8 straps east to west through every row (cut between the sensor's
+two bump sites), ``VDD`` on the west or south
+side of its line and ``VSS`` on the other, so that each bump's own M9 strap
+crosses its rail's M8 strap under the bump's pad. Each bump lands on a pad 16
+um long over its M9 strap (``doc/integration.rst``, Core supply).
 
 IR drop
 ~~~~~~~
 
 A partition's grid hangs from the top's, so their drops add. The 3% limit (21
 mV) is split into 2.5% (17.5 mV) in the top and 0.5% (3.5 mV) in each partition,
-whose current reaches its M6 supply pins over a short distance. With bumps
-alternating on a 50 um grid, the bumps of one rail stood 71 um apart and the
-top's drop was estimated at 2.2%. Drop grows with the square of that spacing. On
-the 35 um grid the bumps of one rail stand 49.5 um apart, which gives about 2.2%
-x (49.5 / 71)² = 1.1% in the top.
+whose current reaches its M6 supply pins over a short distance. The top's
+analysis is fed at points every 2 um along each core bump's M9 strap under its
+pad (``signoff/pcm_top.pads.toml``, written by ``scripts/bump_pads.py`` from the
+bump sites), because M9 is thin (0.4 ohm a square): with one point a bump, the
+spreading of each bump's current around that point adds a drop that a pad does
+not have.
+
+An early estimate scaled a 2.2% drop on a 50 um bump grid by the square of the
+same-rail spacing to about 1.1% on the 35 um grid. The sign-off runs showed it
+too low, since the current runs through thin M9 and M8 straps rather than a
+plane:
+
+==================================  ==========  ==========  ======================
+layout and feed                      ``VDD``     ``VSS``     run
+==================================  ==========  ==========  ======================
+M8 between the rows, a point a bump  3.18%       3.68%       signoff-8 (route-6)
+M8 between the rows, pads            2.43%       2.92%       signoff-9 (route-6)
+M8 through the rows, pads            not yet     not yet     route-7
+==================================  ==========  ==========  ======================
+
+With the M8 pairs halfway between the rows, every bump's current ran 9.5 um
+along its M9 strap before it reached M8: at the 4.3 mA of the strongest strap
+current, about 2.4 ohm of M9 gives about 10 mV of the 20.4 mV at the slices'
+supply pins, where the drop is worst (a calculation, not a run). The M8 pairs
+now run through the rows (route-7), and that layout's drop has not yet been
+measured.
 
 Sensor supply
 ~~~~~~~~~~~~~
@@ -980,8 +1006,9 @@ cells, routed with hold repair         \-                     17,973 slice, 24,9
 setup slack at SS, routed              0 ps                   +123 ps slice, +90 ps miss buffer,    whole sign-off of each level
                                                               +32 ps top
 die                                    2:1                    580.64 x 290.32 um, fixed at freeze   ``flow/settings.tcl``
-static IR, top                         2.5%                   to be measured                        \-
+static IR, top                         2.5%                   2.43% VDD, 2.92% VSS (fails)          signoff-9, route-6
 static IR, each partition              0.5%                   0.34% slice, 0.28% miss buffer        whole sign-off of each partition
-static IR, sensor rail                 2%                     to be measured                        \-
+static IR, core rails summed           3%                     3.21% VSS through a slice (fails)     ``make check-targets``, signoff-9
+static IR, sensor rail                 2%                     0.31%                                 signoff-9
 SRAM power, highest                    3 mW                   1.333 mW (PLRU file), estimate        ``make check-targets``
 =====================================  =====================  ====================================  ==================================
