@@ -107,7 +107,8 @@ the bump pad at (91.193, 40.16) (y = 48.16 um) north to the M8 strap at y =
 58.5 to 60 um, and only there goes down through M8 and M7 to the slice's M6
 pins. The M8 pairs lay halfway between the bump rows, so every bump's current
 ran 9.5 um past its pad along the 1.6 um M9 strap, about 2.4 ohm at 0.4 ohm a
-square, which alone accounts for about 10 mV at the slices.
+square, which by that resistance alone (a calculation, not a run) accounts
+for about 10 mV at the slices.
 
 Own checks on signoff-9
 -----------------------
@@ -136,3 +137,45 @@ the abstract stage's views, and ``make check-targets`` gives::
 SRAM count, SLVT share (1.7%), utilization (52.9% for both partitions) and
 SRAM power (1.333 mW worst, an estimate on the typical-only SRAM views) pass
 as before.
+
+M8 through the bump rows (route-7)
+----------------------------------
+
+The top's power stage now centres each M8 pair on its bump row, as each M9
+pair is on its column, so that every bump's M9 strap meets its own rail's
+M8 strap under the middle of its pad. In the sensor's row the core pair is
+kept off the stretch between the sensor's two bump sites, where the sensor's
+own M8 straps run 2.4 um either side of the row; the power stage's check that
+the sensor's supply touches no core shape passes. The bump sites, and so the
+feed points, are unchanged.
+
+The top's grid script and bump sites were inputs of every level's power
+stage, though only the top sources them, so the change first rebuilt the
+partitions as well; they are now inputs of the top's stage alone. The
+partitions came out with the same DEF, and only their GDS streams differ, so
+their whole runs were repeated on the new streams (signoff-10)::
+
+  SIGNOFF PASS pcm_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+  SIGNOFF PASS pcm_missbuf: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The moved vias between M7 and M8 change the routing resources that the
+placer sees, so the top was placed and routed anew:
+
+==========================  ==========  ==========
+figure (flow, SS)            route-6     route-7
+==========================  ==========  ==========
+global route setup (ps)      -109.6      -28.7
+routed setup WNS (ps)        +35.1       +13.7
+routed hold WNS (ps)         +10.0       +12.9
+router violations            0           0
+final cells                  94,799      83,530
+==========================  ==========  ==========
+
+Flat timing on route-7, with the netlists and extraction of the partial run
+m8-1 for the top and of signoff-10 for the partitions, passes with less
+setup margin than on route-6::
+
+  PASS flat timing: func SS setup 0.002 hold 0.032, func FF setup 0.193 hold 0.012, scan_shift SS setup 0.167 hold 0.032, scan_shift FF setup 0.466 hold 0.012 ns, routed with extracted parasitics (SRAM views typical only, an estimate)
+
+The levels' mean ``clk`` arrivals lie within 22 ps of each other at SS and
+8 ps at FF.

@@ -63,3 +63,6 @@ signoff-8,pcm_top,signoff,32.0,n/a,8.8,n/a,0,89358.0,whole run with --record on 
 signoff-9,pcm_slice,signoff,123.3,n/a,12.2,n/a,0,7100.3,whole run with --record at c155ead on the layout rebuilt from committed files (same figures as route-4 and signoff-8); SIGNOFF PASS
 signoff-9,pcm_missbuf,signoff,90.3,n/a,11.3,n/a,0,11081.2,whole run with --record at c155ead on the layout rebuilt from committed files (same figures as route-4 and signoff-8); SIGNOFF PASS
 signoff-9,pcm_top,signoff,32.0,n/a,8.8,n/a,0,89358.0,whole run with --record at c155ead on the rebuilt layout of route-6 (pads in the drop analysis); ran to its end in 3 h 7 min; 28 passed; FAIL ir (VSS 2.92% against 2.5%; VDD 2.43%); routing macros levels pass; not signed off
+route-7,pcm_top,final,13.7,0.0,12.9,0,0,88874.8,after the M8 pairs moved onto the bump rows; global route setup -28.7 ps and hold -15.5 ps before repair; slew repair placed 11 repeaters; 83530 cells
+signoff-10,pcm_slice,signoff,123.3,n/a,12.2,n/a,0,7100.3,whole run with --record at 0b5f1ff after the power stage's inputs changed and the GDS was streamed again (same DEF as signoff-9); SIGNOFF PASS
+signoff-10,pcm_missbuf,signoff,90.3,n/a,11.3,n/a,0,11081.2,whole run with --record at 0b5f1ff after the power stage's inputs changed and the GDS was streamed again (same DEF as signoff-9); SIGNOFF PASS
