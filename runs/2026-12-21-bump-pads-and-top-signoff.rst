@@ -2,8 +2,9 @@ Bump pads in the drop analysis and the top's whole sign-off
 ===========================================================
 
 This record covers the feed points of the top's drop analysis and the whole
-sign-off runs of every level on layouts rebuilt from committed files (run
-signoff-9 in ``runs/runs.csv``).
+sign-off runs of every level on layouts rebuilt from committed files, then
+the top's M8 pairs moved onto the bump rows (runs signoff-9, route-7,
+signoff-10 and m8-1 in ``runs/runs.csv``).
 
 Drop at the top
 ---------------
@@ -15,9 +16,9 @@ The top's whole run on route-6 (signoff-8) failed ir on both core rails::
 
 Its feed points were the 71 core bump sites, one point each, on the M9
 strap of the bump's rail. M9 is thin (0.4 ohm a square, as the sign-off
-command's notes on closing give it), so all of a bump's current entering the strap at one spot
-adds a spreading drop around that spot that a real bump, whose pad contacts
-the strap along its width, does not have.
+command's notes on closing give it), so all of a bump's current entering the
+strap at one spot adds a spreading drop around that spot that a real bump,
+whose pad contacts the strap along its width, does not have.
 
 ``scripts/bump_pads.py`` now spreads every core bump over its rail's M9
 strap under a 16 um pad, with a feed point every 2 um along the strap (nine
@@ -179,3 +180,22 @@ setup margin than on route-6::
 
 The levels' mean ``clk`` arrivals lie within 22 ps of each other at SS and
 8 ps at FF.
+
+A partial sign-off of route-7 (m8-1, ``--only
+grid,ir,lvs,drc,slack,electrical,routing,placement``) had reported four
+checks when the session's stop ended it::
+
+  PASS  placement    4 of 4 items passed, 325 s
+  PASS  lvs          7 of 7 items passed, 3696 s
+  PASS  drc          3 of 3 items passed, 4599 s
+  PASS  grid         11 of 11 items passed, 4638 s
+
+Not checked
+-----------
+
+Route-7's slack, electrical, routing, power and ir had not reported, so its
+drop is not measured and the top is not signed off; a whole run of the top on
+route-7 (about 3 h 10 min here) is the next step. Its setup margin is thinner
+than route-6's (flat +2 ps against +27 ps at SS). The drop with the edge rows'
+pads kept inside the outline is not analysed. Flat timing and SRAM power rest
+on the typical-only SRAM views and are estimates.

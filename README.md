@@ -13,38 +13,44 @@ ASAP7 for 1.0 GHz at the SS corner as three levels: `pcm_top`, `pcm_slice`
 
 ![Routed top level](doc/layout.png)
 
-**Status: RTL frozen; partitions signed off, top not signed off.** The RTL is frozen at commit `a342397`, and
-the die outline is fixed at 580.64 x 290.32 um (derived in
-`doc/specification.rst`, Die). The partitions read SIGNOFF PASS in their whole
-runs on the layouts of `a905e8e` (signoff-8). The top's whole run on the same
-layout (signoff-8) passed 24 checks, lvs, drc, slack and electrical among
-them, and failed ir (3.18% on VDD and 3.68% on VSS against 2.5%, inside a
-slice) before the session's stop ended it with routing, macros and levels
-still to report.
-Layout figures come from the layouts built with the flow of commit `a905e8e`
-on the RTL of `a342397`; the testbench figures from the RTL of `a342397` and
-the cases of `d6db710`.
+**Status: RTL frozen; partitions signed off, top not signed off.** The RTL is
+frozen at commit `a342397`, and the die outline is fixed at 580.64 x 290.32 um
+(derived in `doc/specification.rst`, Die). On layouts rebuilt from committed
+files, the partitions read SIGNOFF PASS (signoff-9, and signoff-10 on their
+GDS streamed again), and the top's whole run (signoff-9, on route-6) ran to its
+end for the first time: 28 checks pass, routing, macros and levels among them,
+and ir fails on `VSS` alone (2.92% against 2.5%; `VDD` 2.43%).
+The committed flow now runs the top's M8 supply pairs through the bump rows
+(route-7), the fix for that drop: no router violation, flow setup +13.7 ps
+and hold +12.9 ps at SS, flat timing met with setup +2 ps at SS. Its partial
+sign-off (m8-1) passed placement, lvs, drc and grid; its slack, electrical,
+routing, power and ir had not reported when the session's stop ended that run,
+so route-7's drop is not yet measured and its whole run is still to come.
+Sign-off figures below come from signoff-9 at commit `c155ead`, on the layouts
+of route-4 and route-6 that the flow of `a905e8e` builds, with the drop
+analysis fed along the bump pads since `40ecfcd`; the testbench figures from the RTL of `a342397` and the
+cases of `d6db710`.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock at SS, 0.63 V, 100 C | 1.0 GHz | setup slack +123 ps slice, +90 ps miss buffer, top +32 ps (sign-off) | signoff-8 |
-| hold | 0 ps or more | +12.2 ps slice, +11.3 ps miss buffer, top +8.8 ps (sign-off) | signoff-8 |
+| clock at SS, 0.63 V, 100 C | 1.0 GHz | setup slack +123 ps slice, +90 ps miss buffer, top +32 ps (sign-off) | signoff-9 |
+| hold | 0 ps or more | +12.2 ps slice, +11.3 ps miss buffer, top +8.8 ps (sign-off) | signoff-9 |
 | hit latency | 10 cycles at most | 9 cycles | testbench `+test=latency` |
 | read latency | 5 cycles at most | 2 cycles | testbench `+test=latency` |
 | throughput | 64 GB/s | 64.00 GB/s | testbench `+test=workload` |
-| cells | about 116,000 | 116,735 synthesized; 191,704 in the final layouts (scan enable trees, port buffers, clock trees, hold buffers) | `make synth-LEVEL`, `make check-targets` |
+| cells | about 116,000 | 116,735 synthesized; 191,704 in the final layouts (scan enable trees, port buffers, clock trees, hold buffers) | `make synth-LEVEL`, `make check-targets` on signoff-9 |
 | SRAM macros | 35 | 35 | `make check-targets` |
 | partition utilization at placement | 53% | 52.9% slice, 52.9% miss buffer | `make check-targets` |
 | outline | 2:1 | 580.64 x 290.32 um, fixed at freeze | `doc/specification.rst` |
 | SLVT share | 35% at most | 1.7% of the final cells | `make check-targets` |
-| static IR drop, partitions | 0.5% each | 0.34% slice, 0.28% miss buffer | signoff-8 |
-| static IR drop, core rails summed, and sensor rail | 3%, 2% | fails: the top alone drops 3.18% (VDD) and 3.68% (VSS) in sign-off; sensor rails pass sign-off's limit | `make check-targets` on signoff-8 |
+| static IR drop, partitions | 0.5% each | 0.34% slice, 0.28% miss buffer | signoff-9 |
+| static IR drop, core rails summed, and sensor rail | 3%, 2% | fails on `VSS`: 2.92% at the top, 3.21% summed through a slice and 3.20% through the miss buffer; `VDD` 2.43% at the top; sensor rails 0.31% | `make check-targets` on signoff-9 |
 | SRAM power | 3 mW each | 1.333 mW worst (the slice's PLRU file) (estimate: typical-only SRAM views) | `make check-targets` |
 | scan shift | every chain | 64 chains at the top, 6 in the slice, 14 in the miss buffer, shift in exactly their length through the final netlists | `make check-LEVEL-scan-shift` |
 | no unknown control output after reset | none | 0 over 2,571 `clk` and 641 `hclk` cycles | `make check-pcm_top-four-state` |
-| flat timing across the levels | met, levels' clocks within 50 ps | setup +27 ps, hold +9 ps (FF), clock offset 12 ps (SS) and 3 ps (FF), both modes | `make check-pcm_top-flat-timing` on signoff-8 |
+| flat timing across the levels | met, levels' clocks within 50 ps | setup +27 ps, hold +9 ps (FF), clock offset 12 ps (SS) and 3 ps (FF), both modes | `make check-pcm_top-flat-timing` on signoff-9 |
 
 Run names are those of `runs/runs.csv`, whose records in `runs/` give the
 causes, fixes and report lines; `runs/signoff.csv` holds the figures that the
@@ -69,20 +75,24 @@ Closed:
   floorplans, power grids, scan chains, placement, clock trees balanced
   between the levels, routing, the top's repair stage (hold, slew) and GDS of
   every level, with the partitions' GDS merged into the top's
-- the whole sign-off of both partitions (SIGNOFF PASS)
+- the whole sign-off of both partitions (SIGNOFF PASS), and a whole run of
+  the top to its end (signoff-9)
 - the four-state simulation, the scan shift of every chain of every level on
   the final netlists, and flat timing across the levels
 
 Open, each listed in `signoff/pending` with its figure:
 
-- the top's sign-off: its whole run failed ir (3.18% on VDD and 3.68% on
-  VSS at the top against 2.5%, worst inside `u_slice2`), and routing,
-  macros and levels are still to run (`pcm_top-whole-run`, `pcm_top:ir`)
+- the top's sign-off: its last whole run (signoff-9, route-6) fails ir on
+  `VSS` (2.92% against 2.5%, at the slices' supply pins; `pcm_top:ir:drop/VSS`),
+  and so the summed core drop misses 3% (`targets-ir`); the whole run on
+  route-7 is still to come
+- the drop with the first and last rows of bump pads kept inside the
+  outline (`bump-edge-rows`)
 - the final total of 191,704 cells against the requirement's estimate of
-  about 116,000
-- seven surviving mutants whose changes do not reach the ports
-  (`runs/2026-12-20-freeze-and-signoff.rst`); the locked planned sizes, which
-  are not the requirement's (`lock-planned-cells`)
+  about 116,000 (`targets-cells`)
+- eight surviving mutants whose changes do not reach the ports
+  (`mutant-survivors`, `runs/2026-12-20-freeze-and-signoff.rst`); the locked
+  planned sizes, which are not the requirement's (`lock-planned-cells`)
 
 ## Building
 
