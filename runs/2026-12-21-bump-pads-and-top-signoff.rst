@@ -182,19 +182,22 @@ The levels' mean ``clk`` arrivals lie within 22 ps of each other at SS and
 8 ps at FF.
 
 A partial sign-off of route-7 (m8-1, ``--only
-grid,ir,lvs,drc,slack,electrical,routing,placement``) had reported four
-checks when the session's stop ended it::
+grid,ir,lvs,drc,slack,electrical,routing,placement``) had reported six
+checks when the session's stop ended it; the run writes its figures only at
+its end, so the slack figures are not known::
 
   PASS  placement    4 of 4 items passed, 325 s
   PASS  lvs          7 of 7 items passed, 3696 s
   PASS  drc          3 of 3 items passed, 4599 s
   PASS  grid         11 of 11 items passed, 4638 s
+  PASS  electrical   13 of 13 items passed, 5971 s
+  PASS  slack        42 of 42 items passed, 5974 s
 
 Not checked
 -----------
 
-Route-7's slack, electrical, routing, power and ir had not reported, so its
-drop is not measured and the top is not signed off; a whole run of the top on
+Route-7's routing, power and ir had not reported, so its drop is not
+measured and the top is not signed off; a whole run of the top on
 route-7 (about 3 h 10 min here) is the next step. Its setup margin is thinner
 than route-6's (flat +2 ps against +27 ps at SS). The drop with the edge rows'
 pads kept inside the outline is not analysed. Flat timing and SRAM power rest

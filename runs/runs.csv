@@ -66,4 +66,4 @@ signoff-9,pcm_top,signoff,32.0,n/a,8.8,n/a,0,89358.0,whole run with --record at 
 route-7,pcm_top,final,13.7,0.0,12.9,0,0,88874.8,after the M8 pairs moved onto the bump rows; global route setup -28.7 ps and hold -15.5 ps before repair; slew repair placed 11 repeaters; 83530 cells
 signoff-10,pcm_slice,signoff,123.3,n/a,12.2,n/a,0,7100.3,whole run with --record at 0b5f1ff after the power stage's inputs changed and the GDS was streamed again (same DEF as signoff-9); SIGNOFF PASS
 signoff-10,pcm_missbuf,signoff,90.3,n/a,11.3,n/a,0,11081.2,whole run with --record at 0b5f1ff after the power stage's inputs changed and the GDS was streamed again (same DEF as signoff-9); SIGNOFF PASS
-m8-1,pcm_top,signoff,n/a,n/a,n/a,n/a,0,88874.8,partial run (--only grid ir lvs drc slack electrical routing placement) on route-7 at 0b5f1ff; placement lvs drc grid pass; slack electrical routing power ir had not reported when the stop ended the run
+m8-1,pcm_top,signoff,n/a,n/a,n/a,n/a,0,88874.8,partial run (--only grid ir lvs drc slack electrical routing placement) on route-7 at 0b5f1ff; placement lvs drc grid electrical slack pass; routing power ir had not reported when the stop ended the run

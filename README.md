@@ -23,9 +23,10 @@ and ir fails on `VSS` alone (2.92% against 2.5%; `VDD` 2.43%).
 The committed flow now runs the top's M8 supply pairs through the bump rows
 (route-7), the fix for that drop: no router violation, flow setup +13.7 ps
 and hold +12.9 ps at SS, flat timing met with setup +2 ps at SS. Its partial
-sign-off (m8-1) passed placement, lvs, drc and grid; its slack, electrical,
-routing, power and ir had not reported when the session's stop ended that run,
-so route-7's drop is not yet measured and its whole run is still to come.
+sign-off (m8-1) passed placement, lvs, drc, grid, electrical and slack (42 of
+42 items); its routing, power and ir had not reported when the session's stop
+ended that run, so route-7's drop is not yet measured and its whole run is
+still to come.
 Sign-off figures below come from signoff-9 at commit `c155ead`, on the layouts
 of route-4 and route-6 that the flow of `a905e8e` builds, with the drop
 analysis fed along the bump pads since `40ecfcd`; the testbench figures from the RTL of `a342397` and the
