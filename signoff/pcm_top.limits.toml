@@ -107,3 +107,9 @@ max = 10
 [[goal]]
 figure = "bench_read_latency_cycles"
 max = 5
+
+# Outline, fixed at RTL freeze: 580.64 x 290.32 um, a 2:1 rectangle
+[[goal]]
+figure = "die_area_um2"
+min = 168570
+max = 168572
