@@ -144,6 +144,7 @@ if {$touching > 0} {
 puts "power: the sensor's supply stays apart from the core grid"
 
 # Write the bump sites as feed points for the drop analysis
+set bump_pad 16.0
 set die [$block getDieArea]
 set columns [expr {int([$die dx] / double($dbu) / $bump_pitch) + 1}]
 set rows [expr {int([$die dy] / double($dbu) / $bump_pitch) + 1}]
@@ -155,6 +156,10 @@ for {set i 0} {$i < $columns} {incr i} {
     set y [expr {$row_y0 + $j * $bump_pitch}]
     if {$y < $core_y0 || $y > [$die dy] / double($dbu) - $core_y0} { continue }
     if {abs($y - $sensor_y) < 1e-3 && abs(abs($x - $sensor_x) - $bump_pitch / 2) < 1e-3} { continue }
+
+    # Pull the edge rows in along their straps, so that every pad lies
+    # inside the outline (the M8 pair of the row still runs under the pad)
+    set y [expr {min(max($y, $bump_pad / 2), [$die dy] / double($dbu) - $bump_pad / 2)}]
     if {($i + $j) % 2 == 0} {
       dict lappend sources VDD [format {["M9", %.3f, %.3f]} [expr {$x - $strap}] $y]
     } else {
