@@ -71,7 +71,11 @@ miss buffer  ``pcm_missbuf``, ``u_missbuf``  15,900  4 x ``fakeram_256x128`` (da
 ===========  ==============================  ======  ========================================
 
 The cell counts are the planned sizes, corrected from the requirement's
-estimates (21,000, 18,000 and 14,000) to the first synthesis at 18 entries. The only
+estimates (21,000, 18,000 and 14,000) to the first synthesis at 18 entries.
+The ``cells`` setting in each level's limits file (42,000 slice, 36,000 miss
+buffer, 28,000 top) is twice the requirement's estimate for the level, and
+the sign-off command's size check holds the synthesized cells to 1.5 times
+it, so it serves as a ceiling and not as a planned size. The only
 sizing parameter is ``MSHR_ENTRIES`` in ``rtl/pcm_pkg.sv``, and the top
 instantiates the partitions without overrides. It is set to the value in 16 to
 48 that brings the synthesized total nearest the requirement's 116,000 cells.

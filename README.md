@@ -92,8 +92,7 @@ Open, each listed in `signoff/pending` with its figure:
 - the final total of 191,704 cells against the requirement's estimate of
   about 116,000 (`targets-cells`)
 - eight surviving mutants whose changes do not reach the ports
-  (`mutant-survivors`, `runs/2026-12-20-freeze-and-signoff.rst`); the locked
-  planned sizes, which are not the requirement's (`lock-planned-cells`)
+  (`mutant-survivors`, `runs/2026-12-20-freeze-and-signoff.rst`)
 
 ## Building
 
