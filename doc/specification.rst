@@ -760,6 +760,40 @@ meets the mean arrival at the top's registers. The mean arrivals of the
 levels must lie within 50 ps of each other (5% of the period) at both
 corners, which the flat timing script checks.
 
+Skew and insertion budget
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budget holds for every clock at the flops of every level, timed flat
+from the block's clock ports in the functional mode. Insertion is the
+arrival at a flop's clock pin, and skew is the spread of those arrivals
+over the flops of one level or partition copy.
+
+On a setup path at SS the 5% on-chip variation on the clock network costs
+5% of the launch and of the capture clock path below their common point.
+Between registers whose clock paths part near the root that is about 10%
+of the insertion, so an insertion of 500 ps costs 50 ps, 5% of the period,
+on top of the 30 ps of uncertainty. Skew within a level is held to the same
+50 ps, because the port budgets of every level count from the level's mean
+arrival and a register that is early or late by the skew moves its port
+path off the budget by as much. At FF the same shares of the hold budget
+(8 ps of uncertainty, and the short paths between neighbouring registers)
+scale with the corner's delay ratio of about 0.6.
+
+==========  ================  ================  =================  =================
+clock       insertion at SS   insertion at FF   skew at SS         skew at FF
+==========  ================  ================  =================  =================
+clk         500 ps            300 ps            50 ps each level   30 ps each level
+hclk        500 ps            300 ps            50 ps              30 ps
+clk_sensor  500 ps            300 ps            50 ps              30 ps
+==========  ================  ================  =================  =================
+
+SRAM clock pins are left out of the skew, since each hangs behind its own
+clock gate at a leaf of the tree and its paths are timed with that lag at
+sign-off, and so is the clock divider's register, whose early clock is part
+of ``clk_sensor``'s insertion. The flat timing script writes the figures for
+each clock, level and corner, and the target script (``make check-targets``)
+judges them against this table.
+
 Power
 -----
 

@@ -24,6 +24,8 @@ CORE_RAILS = ["VDD", "VSS"]
 SENSOR_RAILS = ["VDD_SNS", "VSS_SNS"]
 PLAIN_CHANNEL_UM = 12.0
 SENSOR_SIZE_UM = 30.0
+TREE_CLOCKS = ["clk", "hclk", "clk_sensor"]
+TREE_CORNERS = {"SS": (0.500, 0.050), "FF": (0.300, 0.030)}
 
 results = []
 
@@ -315,10 +317,53 @@ def check_ir(signoff_dir):
            f"{text}, at most {SENSOR_DROP_LIMIT_PCT:g}%")
 
 
+def check_clock_trees(tree_dir):
+    """Insertion delay and skew of each clock at the flops, from flat timing"""
+    faults = []
+    figures = []
+    for corner, (insertion_limit, skew_limit) in TREE_CORNERS.items():
+        path = os.path.join(tree_dir, f"tree_func_{corner}.txt")
+        if not os.path.isfile(path):
+            faults.append(f"missing {path} (run make check-pcm_top-flat-timing)")
+            continue
+        rows = {}
+        with open(path) as file:
+            for line in file:
+                fields = line.split()
+                if len(fields) != 7:
+                    faults.append(f"{path}: unreadable line {line.strip()!r}")
+                    continue
+                clock, group, kind, count = fields[0], fields[1], fields[2], int(fields[3])
+                low, high, mean = (float(value) for value in fields[4:])
+                rows.setdefault(clock, []).append((group, kind, count, low, high, mean))
+        for clock in TREE_CLOCKS:
+            flops = [row for row in rows.get(clock, []) if row[1] == "flop"]
+            if not flops:
+                faults.append(f"{clock} at {corner}: no flops in {path}")
+                continue
+            latest = max(row[4] for row in flops)
+            skews = {row[0]: row[4] - row[3] for row in flops}
+            worst_group = max(skews, key=skews.get)
+            figures.append(f"{clock} {corner} insertion {latest * 1e3:.0f} ps, "
+                           f"skew {skews[worst_group] * 1e3:.0f} ps ({worst_group})")
+            for group, kind, count, low, high, mean in rows[clock]:
+                say(f"{clock} {corner} {group} {kind}: {count} pins, insertion {low * 1e3:.1f} to "
+                    f"{high * 1e3:.1f} ps, mean {mean * 1e3:.1f} ps")
+            if latest > insertion_limit:
+                faults.append(f"{clock} at {corner} reaches a flop after {latest * 1e3:.0f} ps, "
+                              f"over {insertion_limit * 1e3:.0f} ps")
+            for group, skew in skews.items():
+                if skew > skew_limit:
+                    faults.append(f"{clock} at {corner} spreads {skew * 1e3:.0f} ps over the flops of {group}, "
+                                  f"over {skew_limit * 1e3:.0f} ps")
+    record("clock trees", not faults, "; ".join(faults or figures))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--signoff-dir", default="build/signoff", help="folder of the sign-off runs, one per level")
     parser.add_argument("--checker", default="openroad -threads 2", help="OpenROAD command for the floorplan check")
+    parser.add_argument("--tree-dir", default="build/checks/flat_timing", help="folder of the flat timing's clock figures")
     arguments = parser.parse_args()
 
     # Read the placed layout of every level
@@ -340,6 +385,7 @@ def main():
     check_floorplan_targets(layouts, arguments.checker)
     check_sram_power(arguments.signoff_dir)
     check_ir(arguments.signoff_dir)
+    check_clock_trees(arguments.tree_dir)
 
     failed = [name for name, passed in results if not passed]
     if failed:

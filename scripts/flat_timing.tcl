@@ -242,3 +242,76 @@ dict for {group values} $arrivals {
   set offset [expr {max($offset, abs($mean - $top_mean))}]
 }
 puts [format "flat timing clocks %s %s offset %.4f ns" $mode $corner $offset]
+
+# Write each clock's insertion delay at the flops and at the macros of
+# each level and copy, for the target script. A register that drives a
+# generated clock's source, through buffers and inverters (a scan flop has
+# only QN), is written apart, since its early clock is part of that
+# clock's insertion.
+set register_names [lmap cell [all_registers -cells] {get_full_name $cell}]
+set source_cells {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    if {[get_property $source direction] ne "output"} { continue }
+    set cells [list [get_cells -of_objects $source]]
+    for {set depth 0} {$depth < 4 && [llength $cells] > 0} {incr depth} {
+      set next {}
+      foreach cell $cells {
+        if {[get_full_name $cell] in $register_names} {
+          lappend source_cells [get_full_name $cell]
+          continue
+        }
+        if {$depth > 0} {
+          set master [get_lib_cells -of_objects $cell]
+          if {![get_property $master is_buffer] && ![get_property $master is_inverter]} { continue }
+        }
+        foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+          set net [get_nets -quiet -of_objects $input]
+          if {$net eq ""} { continue }
+          foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            lappend next [get_cells -of_objects $driver]
+          }
+        }
+      }
+      set cells $next
+    }
+  }
+}
+set tree_path $work_dir/tree_${mode}_$corner.txt
+set tree_file [open $tree_path w]
+foreach clock [all_clocks] {
+  set clock_name [get_name $clock]
+  set groups {}
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    set cell [get_cells -of_objects $pin]
+    set group pcm_top
+    foreach copy [concat {*}[dict values $partitions]] {
+      if {[string match "$copy/*" [get_full_name $pin]]} { set group $copy }
+    }
+    if {[get_full_name $cell] in $source_cells} {
+      set kind source
+    } elseif {[get_property [get_lib_cells -of_objects $cell] is_memory] \
+                || [string match fake* [get_property $cell ref_name]]} {
+      set kind macro
+    } else {
+      set kind flop
+    }
+    set arrival [expr {[sta::time_ui_sta [get_property $pin arrival_max_rise]] * 1e9}]
+    dict lappend groups [list $group $kind] [list $arrival [get_full_name $pin]]
+  }
+  foreach key [lsort [dict keys $groups]] {
+    lassign $key group kind
+    set sorted [lsort -real -index 0 [dict get $groups $key]]
+    set values [lmap entry $sorted {lindex $entry 0}]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set line [format "%s %s %s %d %.4f %.4f %.4f" $clock_name $group $kind [llength $values] \
+                [lindex $values 0] [lindex $values end] $mean]
+    puts $tree_file $line
+    puts "flat timing tree $line"
+    foreach entry [lsort -unique [concat [lrange $sorted 0 1] [lrange $sorted end-1 end]]] {
+      puts [format "flat timing tree %s %s %s register %.4f %s" $clock_name $group $kind {*}$entry]
+    }
+  }
+}
+close $tree_file
+puts "flat timing clocks written to $tree_path"
