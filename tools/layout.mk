@@ -99,8 +99,9 @@ LAYOUT_FIRST_pcm_missbuf := $(LAYOUT_BUILD)/pcm_missbuf/synth/pcm_missbuf.v
 LAYOUT_FIRST_pcm_top := $(LAYOUT_BUILD)/pcm_top/synth/pcm_top.v \
   $(foreach block,$(LAYOUT_PARTITIONS),$(LAYOUT_BUILD)/$(block)/layout/abstract.odb)
 
-$(foreach level,$(LAYOUT_PARTITIONS),$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(level),$(stage)))))
-$(foreach stage,$(filter-out abstract,$(LAYOUT_STAGES)),$(eval $(call layout_stage,pcm_top,$(stage))))
+# The top's abstract stage is not part of final-pcm_top, and only the
+# hand-off views read it
+$(foreach level,$(LAYOUT_LEVELS),$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(level),$(stage)))))
 
 # GDS of a level, streamed from its final DEF with the kit's cells and,
 # at the top, the partitions' own GDS. The memories' views have no
@@ -130,13 +131,14 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_gds,$(level))))
 
 # Targets by level
 define layout_level
-.PHONY: floorplan-$(1) global-place-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) check-floorplan-$(1)
+.PHONY: floorplan-$(1) global-place-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) abstract-$(1) check-floorplan-$(1)
 floorplan-$(1): $(LAYOUT_BUILD)/$(1)/layout/floorplan.odb
 global-place-$(1): $(LAYOUT_BUILD)/$(1)/layout/global_place.odb
 place-$(1): $(LAYOUT_BUILD)/$(1)/layout/detail_place.odb
 cts-$(1): $(LAYOUT_BUILD)/$(1)/layout/clock_tree.odb
 route-$(1): $(LAYOUT_BUILD)/$(1)/layout/route.odb
 final-$(1): $(LAYOUT_BUILD)/$(1)/final/$(1).gds $(if $(filter $(1),$(LAYOUT_PARTITIONS)),$(LAYOUT_BUILD)/$(1)/layout/abstract.odb)
+abstract-$(1): $(LAYOUT_BUILD)/$(1)/layout/abstract.odb
 
 # Hold the design to the floorplan and scan targets, at the start of
 # placement and placed (CHECK_DEF names another placed DEF, such as the
