@@ -7,7 +7,7 @@ SIGNOFF_CORES ?= 4
 # Installed open flow, for the kit's views
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all lint bench model model-faults early signoff-quick signoff ci-function ci-flow picture
+.PHONY: all lint bench model model-faults early signoff-quick signoff ci-function ci-flow picture handoff
 
 all: $(addprefix place-,$(LEVELS))
 
@@ -84,3 +84,60 @@ ci-flow:
 picture: build/pcm_top/final/pcm_top.def build/pcm_slice/final/pcm_slice.lef build/pcm_missbuf/final/pcm_missbuf.lef
 	PICTURE_DEF=$< PICTURE_LEFS="$(filter %.lef,$^)" PICTURE_PNG=doc/layout.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
+
+# Hand-off views of every level and of the sensor
+HANDOFF := build/handoff
+HANDOFF_CHECKS := build/handoff-checks
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_SENSOR_VIEWS := pcm_thermal_sensor.lef $(foreach corner,$(HANDOFF_CORNERS),pcm_thermal_sensor_$(corner).lib)
+HANDOFF_FILES :=
+
+# Copy one view: destination, source, the targets that write the source, and
+# the view's name for the message
+define handoff_view
+HANDOFF_FILES += $(1)
+$(1): $(3)
+	@mkdir -p $$(@D)
+	@test -s $(2) || { echo "FAIL handoff: $(4) is missing or empty ($(2))"; exit 1; }
+	@echo "handoff: $(4)"
+	@cp $(2) $$@.part && mv $$@.part $$@
+endef
+
+# Take each level's views from its final layout, its abstract stage and the
+# SDC files that synthesis writes for the flow
+$(foreach level,$(LEVELS), \
+  $(eval $(call handoff_view,$(HANDOFF)/$(level)/$(level).gds,build/$(level)/final/$(level).gds,build/$(level)/final/$(level).gds,GDS of $(level))) \
+  $(eval $(call handoff_view,$(HANDOFF)/$(level)/$(level).lef,build/$(level)/final/$(level).lef,build/$(level)/layout/abstract.odb,LEF of $(level))) \
+  $(foreach corner,$(HANDOFF_CORNERS), \
+    $(eval $(call handoff_view,$(HANDOFF)/$(level)/$(level)_$(corner).lib,build/$(level)/final/$(level)_$(corner).lib,build/$(level)/layout/abstract.odb,Liberty of $(level) at $(corner)))) \
+  $(eval $(call handoff_view,$(HANDOFF)/$(level)/$(level).v,build/$(level)/final/$(level).v,build/$(level)/layout/final.odb,netlist of $(level))) \
+  $(eval $(call handoff_view,$(HANDOFF)/$(level)/$(level).spef,build/$(level)/final/$(level).spef,build/$(level)/layout/final.odb,SPEF of $(level))) \
+  $(eval $(call handoff_view,$(HANDOFF)/$(level)/$(level)_func.sdc,build/$(level)/synth/$(level).sdc,build/$(level)/synth/$(level).v,func SDC of $(level))) \
+  $(eval $(call handoff_view,$(HANDOFF)/$(level)/$(level)_scan_shift.sdc,build/$(level)/synth/$(level)_scan_shift.sdc,build/$(level)/synth/$(level).v,scan_shift SDC of $(level))))
+
+# Take the committed sensor views once they match their generator
+$(foreach view,$(HANDOFF_SENSOR_VIEWS), \
+  $(eval $(call handoff_view,$(HANDOFF)/sensor/$(view),views/sensor/$(view),views/sensor/$(view) $(HANDOFF_CHECKS)/sensor/generated,sensor view $(view))))
+$(eval $(call handoff_view,$(HANDOFF)/sensor/pcm_thermal_sensor.sv,models/pcm_thermal_sensor.sv,models/pcm_thermal_sensor.sv,sensor model))
+
+# Write the sensor views again in a copy of the generator's folder, and
+# compare them with the committed ones
+$(HANDOFF_CHECKS)/sensor/generated: views/sensor/make_views.py $(addprefix views/sensor/,$(HANDOFF_SENSOR_VIEWS))
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@cp views/sensor/make_views.py $(@D)/
+	@python3 $(@D)/make_views.py > /dev/null
+	@for view in $(HANDOFF_SENSOR_VIEWS); do \
+	  cmp -s views/sensor/$$view $(@D)/$$view \
+	    || { echo "FAIL handoff: views/sensor/$$view differs from what make_views.py writes"; exit 1; }; \
+	done
+	@echo "handoff: committed sensor views match their generator"
+	@touch $@
+
+# Read every Liberty file alone, then list the views
+$(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) scripts/handoff_manifest.py scripts/check_liberty.tcl
+	@for lib in $(filter %.lib,$(HANDOFF_FILES)); do \
+	  LIBERTY=$$lib sta -no_splash -exit scripts/check_liberty.tcl || exit 1; \
+	done
+	@python3 scripts/handoff_manifest.py --root $(HANDOFF) --out $@ $(HANDOFF_FILES) --ordered $(LEVELS)
+
+handoff: $(HANDOFF)/MANIFEST.txt
