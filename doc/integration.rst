@@ -237,22 +237,74 @@ revised from the first flat timing.
 Hand-off views
 --------------
 
-``make handoff`` builds every view from a clean checkout and the installed
-tools, and collects them under ``build/handoff/``. Both partitions go with the
-top, because the top's views refer to them.
+``make handoff`` builds the views of every level from its final layout, taking
+each stage from a clean checkout if it is not yet current, and collects them
+under ``build/handoff/`` with the sensor's views beside them. Both partitions
+go with the top, because the top's GDS, netlist and views instantiate them by
+their cell names. ``build/handoff/MANIFEST.txt`` lists every file with its
+size, its sha256 and the view it holds, under the commit that it was built
+from. LEVEL below is ``pcm_top``, ``pcm_slice`` or ``pcm_missbuf``.
 
-====================  ========================================  ========================================================
-view                  levels                                    file
-====================  ========================================  ========================================================
-GDS                   ``pcm_top``, merged with both partitions  ``build/handoff/pcm_top.gds``
-LEF abstract          each level                                ``build/handoff/LEVEL.lef``
-Liberty timing model  each level, at SS, TT and FF              ``build/handoff/LEVEL_CORNER.lib``
-netlist               each level, with scan                     ``build/handoff/LEVEL.v``
-SPEF                  each level                                ``build/handoff/LEVEL.spef``
-SDC                   each level, ``func`` and ``scan_shift``   ``build/handoff/LEVEL_MODE.sdc``
-sensor views          the black box                             ``build/handoff/pcm_thermal_sensor.lef`` and its Liberty
-====================  ========================================  ========================================================
+==============  ============================================  ====================================================
+view            file in ``build/handoff/``                    use
+==============  ============================================  ====================================================
+GDS             ``LEVEL/LEVEL.gds``                           the chip's GDS merge (the top's holds both
+                                                              partitions' own GDS)
+LEF abstract    ``LEVEL/LEVEL.lef``                           placing and routing the block in the chip
+Liberty         ``LEVEL/LEVEL_SS.lib``, ``_TT.lib`` and       timing the block as one cell, at each corner
+                ``_FF.lib``
+netlist         ``LEVEL/LEVEL.v``                             gate-level simulation and flat timing
+SPEF            ``LEVEL/LEVEL.spef``                          flat timing, with the netlist
+SDC             ``LEVEL/LEVEL_func.sdc`` and                  the clocks, budgets and exceptions of the functional
+                ``LEVEL/LEVEL_scan_shift.sdc``                and scan shift modes
+sensor LEF      ``sensor/pcm_thermal_sensor.lef``             placing the sensor's black box
+sensor Liberty  ``sensor/pcm_thermal_sensor_SS.lib``,         timing the sensor
+                ``_TT.lib`` and ``_FF.lib``
+sensor model    ``sensor/pcm_thermal_sensor.sv``              simulating the sensor
+==============  ============================================  ====================================================
 
-The GDS holds no sensor layout, so the chip's GDS merge adds the analog team's.
-The netlist of the top instantiates the partitions and the sensor by their cell
-names.
+The corners are those of the kit's libraries:
+
+======  =======  ===========
+corner  supply   temperature
+======  =======  ===========
+SS      0.63 V   100 C
+TT      0.70 V   25 C
+FF      0.77 V   0 C
+======  =======  ===========
+
+The GDS, netlist and SPEF are the final stage's own files, and the SDC files
+are the ones that synthesis writes for the layout, with every sourced file
+written in place. The LEF and the Liberty models come from the abstract stage,
+which the top runs only for the hand-off. It writes each model in a session
+that loads only its own corner, because with several corners loaded the fast
+model takes the slow corner's clock-to-output. It reads a copy of the
+functional SDC without ``set_driving_cell``, because a driving cell on the
+clock port would be counted into every arc. The models time the ports from
+the clock port, so they contain the block's clock tree.
+
+Note these limits of the views:
+
+* The GDS holds no layout of the memories, whose kit views are abstracts
+  only, or of the sensor, so the chip's GDS merge must add them.
+* The kit has one set of extraction rules, so one SPEF serves every corner.
+* The netlist contains the fill and tap cells, and has no supply ports.
+* The SDC files source the sign-off command's ``sdc.tcl`` for
+  ``at_mean_arrival``, which counts each port budget from the registers' mean
+  clock arrival. You must set ``::clock_tree_built`` to 1 before reading them
+  on a layout with its clock tree, as the flow does.
+* The timing model leaves out exceptions that name a ``-to`` point. At the
+  top those are the crossings' bounds, which end at synchronizers and
+  registers inside the top. On the current final layout none of them lies on
+  a path from or to a port.
+* The sensor's three Liberty files carry the same timing (see `Sensor`_), so
+  the corner check below leaves them out.
+
+``make handoff`` fails and names the view when a view is missing or empty. It
+also fails when one of these checks fails:
+
+* every Liberty file reads alone in OpenSTA without a warning, and holds
+  exactly one cell, named as the file;
+* each level's clock-to-output falls from SS to TT to FF, which a fast model
+  written with the slow corner loaded would not;
+* the committed sensor views equal what ``views/sensor/make_views.py`` writes.

@@ -110,6 +110,7 @@ project's sign-off. `build/` may be a link to a cache folder.
 | `make model` | both Murphi models, outside CI |
 | `make own-checks` | scan shift, four-state simulation, flat timing and target scripts |
 | `make picture` | `doc/layout.png` from the routed top |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of every level, and the sensor's views, in `build/handoff/` |
 | `.ci/run` | the checks that every landing passes, coverage among them |
 
 Every level is judged by `signoff run signoff/LEVEL.toml`; `make signoff`
