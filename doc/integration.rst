@@ -8,6 +8,9 @@ ordering, so the DRAM controller and the flash back-end must keep the contracts
 below. The testbench's models of both keep them, and a design that breaks them
 can lose host data without any error at the ports.
 
+The top is not signed off yet. What is still open is listed under `Open
+items`_ at the end.
+
 DRAM controller
 ---------------
 
@@ -31,13 +34,18 @@ D4  execute every accepted command, also when ``rst_n`` is        an eviction ac
 D5  never deliver the read data of a command accepted before      one epoch bit cannot tell a response from two
     ``rst_n`` rises again, and present no read data while         resets ago from a current one
     ``rst_n`` is low
+D6  write only the bytes whose ``dram_cmd_be`` bit is set (bit i  a partial write and a merged write carry only
+    covers ``dram_cmd_data`` bits 8i+7:8i)                        the bytes that the host enabled
 ==  ============================================================  ===============================================
 
 Acceptance is the clock edge of the valid and ready transfer. A write command
-has no answer. ``dram_cmd_tag`` is opaque to the controller, and its bit 16 is
-the block's reset epoch. The block never asks for a line on its port in the same
-cycle as the back-end does on the other, as long as the back-end keeps its own
-rules, so the order between two commands accepted in one cycle is free.
+has no answer, and the data and byte enables of a read carry no meaning.
+``dram_cmd_addr`` is ``{frame, line}``, where the 14-bit frame is the one that
+flash commands name, so the back-end must address a frame's 64 lines on its own
+port in the same way. ``dram_cmd_tag`` is opaque to the controller, and its bit
+16 is the block's reset epoch. The block never asks for a line on its port in
+the same cycle as the back-end does on the other, as long as the back-end keeps
+its own rules, so the order between two commands accepted in one cycle is free.
 
 Flash back-end
 --------------
@@ -86,20 +94,25 @@ F7  hold a completion while ``flash_cpl_ready`` is low, for any   ready is low d
 write are finished before the later command makes its first DRAM access or NAND
 read. Commands on different frames and different pages may overlap and complete
 in any order. At most 4 x ``MSHR_ENTRIES`` commands (72) are outstanding at
-once, one for each miss-status entry. Bits 62:56 of a command are zero, and bits
-62:9 of a completion are ignored.
+once, one for each miss-status entry, and commands leave at most one every two
+cycles. Bits 62:56 of a command are zero, and bits 62:9 of a completion are
+ignored.
 
 CXL transaction layer
 ---------------------
 
 The host side needs only the valid and ready rules of ``interface.rst``. It
 should keep host tags unique among its outstanding requests, because the block
-carries them without looking at them. When ``rst_n`` is asserted, the
-transaction layer must give up every request that is outstanding, because the
-block completes none of them.
+carries them without looking at them. It may hold ``cxl_cpl_ready`` low for any
+time, and the block then holds ``dram_rd_ready`` low once its four-line read
+buffer is full. When ``rst_n`` is asserted, the transaction layer must give up
+every request that is outstanding, because the block completes none of them.
 
-Resets and clocks
------------------
+Resets
+------
+
+The block has two reset pins, ``rst_n`` for the core and ``hresetn`` for the AHB
+registers, both asserted low and asynchronously. You must keep these rules:
 
 ==  ============================================================  ==============================================
 id  rule                                                          reason
@@ -114,26 +127,176 @@ C3  keep ``hclk`` running and ``hresetn`` released for the core   the core serve
                                                                   reset
 ==  ============================================================  ==============================================
 
+Each reset pin enters its domain through a ``pcm_reset_sync``, whose output
+falls after the second rising edge of its clock that follows the fall of the
+pin and rises after the fourth that follows its rise. Only that output drives
+the synchronous resets and the ready gates behind it, so both edges of a reset
+reach every register on a clock edge.
+
+====================  ==============  =====================  ===========================================================
+synchronizer          clock           input                  drives
+====================  ==============  =====================  ===========================================================
+``u_core_reset``      ``clk``         ``rst_n``              the top's core logic, and each partition through two
+                                                             register stages and one more inside the partition, so the
+                                                             partitions enter and leave reset three cycles after the top
+``u_sensor_reset``    ``clk_sensor``  ``rst_n``              the sensor domain of the sensor interface, which holds the
+                                                             sensor's ``enable`` low
+``u_ahb_reset``       ``hclk``        ``hresetn``            the AHB registers
+``u_ahb_reset_core``  ``clk``         the AHB reset, after   the epoch, which it clears while the core's reset is
+                                      ``u_ahb_reset``        asserted too (two flops, ``pcm_sync``)
+====================  ==============  =====================  ===========================================================
+
 A reset pulse of one cycle or more resets its whole domain, because the
 synchronizer stretches it to at least two cycles, and the clocks and the reset
 pins may come up in any order. Each reset may be asserted and released at any
 time after power-on. A reset of one domain alone does this:
 
-=================  ==================================================================
-reset              effect
-=================  ==================================================================
-``rst_n`` alone    The core drops every request, command and response in flight (see
-                   the specification, core reset), empties the cache without writing
-                   dirty pages back, toggles the epoch, and initializes for about 265
-                   cycles. The AHB registers keep their values and go on answering.
-``hresetn`` alone  CONTROL and OT_THRESHOLD return to their reset values, which the
-                   core takes over through the crossing. The core goes on serving
-                   traffic, and the epoch and the core's STALE_COUNT are unchanged.
-both, overlapping  Power-on reset. Everything is reset and the epoch is cleared.
-=================  ==================================================================
+==================  ==================================================================
+reset               effect
+==================  ==================================================================
+``rst_n`` alone     The core drops every request, command and response in flight (see
+                    the specification, Core reset), empties the cache without writing
+                    dirty pages back, toggles the epoch, and initializes for about 265
+                    cycles. The AHB registers keep their values and go on answering.
+sensor domain       It has no pin of its own and is reset with every core reset.
+                    ``clk_sensor`` stops while its divider is in the core's reset, so
+                    the sensor domain's reset takes effect only on its edges after the
+                    core's release. The sensor interface ignores the sensor domain for
+                    160 cycles of ``clk`` (eight of ``clk_sensor``) after the release,
+                    and SENSOR reads 0 and ``ot_alarm`` is low until the first reading
+                    after that.
+``hresetn`` alone   CONTROL and OT_THRESHOLD return to their reset values, which the
+                    core takes over through the crossing. The core goes on serving
+                    traffic, and the epoch and the core's STALE_COUNT are unchanged.
+both, overlapping   Power-on reset. Everything is reset and the epoch is cleared.
+==================  ==================================================================
+
+No port accepts a transfer while the logic behind it is in reset.
+``cxl_req_ready``, ``dram_rd_ready`` and ``flash_cpl_ready`` fall after the
+second rising edge of ``clk`` that follows the fall of ``rst_n``, and rise
+together about 265 cycles after ``rst_n`` rises, once every partition has
+finished its invalidation walk and CONTROL has crossed. The valid outputs fall
+one edge after the ready outputs, and a completion or command offered at the
+assertion is withdrawn. A request or response accepted at the edges before the
+ready outputs fall is lost with everything else in flight. The AHB slave
+completes no transfer while its registers are in reset. A transfer that the
+master starts before the synchronized ``hresetn`` has risen is captured, holds
+``hreadyout`` low in its data phase, and is performed in the first cycle after
+the reset ends. ``interface.rst`` (Reset at the ports) gives every output.
 
 Note that a core reset loses dirty data. Only a page whose eviction the back-end
 had accepted before the reset reaches NAND.
+
+Clocks
+------
+
+``clk`` (1.0 ns) and ``hclk`` (4.0 ns, asynchronous to ``clk``) enter at their
+own ports. ``clk_sensor`` (20 ns) is generated inside from ``clk`` by the clock
+divider and has no port. Each level builds its own tree, and the top's tree
+delays each partition's clock pin until the partition's mean register arrival
+meets the top's (see the specification, Clock tree).
+
+The table gives the insertion delay from the block's clock port to the clock
+pins of its registers, in the functional mode. It was measured by the flat
+timing script (``make check-pcm_top-flat-timing``) on the top's layout route-8,
+with the top's parasitics from the partial sign-off run m8-1 and the
+partitions' from their whole runs (signoff-10). The figures are late arrivals
+with the constraints' 5% derate.
+
+==============  ===============================  ===========================  ===========================
+clock           registers                        SS                           FF
+==============  ===============================  ===========================  ===========================
+``clk``         flops of the top                 675.7 to 714.0 ps            425.7 to 446.6 ps
+                                                 (mean 699.4)                 (mean 437.4)
+``clk``         flops of ``u_missbuf``           698.0 to 717.1 ps            435.6 to 448.9 ps
+                                                 (mean 705.2)                 (mean 442.4)
+``clk``         flops of ``u_slice0`` to         710.4 to 728.7 ps            437.3 to 452.9 ps
+                ``u_slice3``                     (copy means 714.4 to 721.0)
+``clk``         SRAM clock pins                  up to 819.1 ps (estimate)    \-
+``clk``         clock divider register           205.0 ps                     \-
+``hclk``        flops of the AHB registers       63.0 to 64.0 ps              36.6 to 37.5 ps
+``clk_sensor``  flops of the sensor interface    683.5 to 697.4 ps            414.2 to 427.6 ps
+budget          every flop                       insertion 500 ps,            insertion 300 ps,
+                                                 skew 50 ps a level           skew 30 ps a level
+==============  ===============================  ===========================  ===========================
+
+The port budgets count from the mean clock arrival at the registers, not from
+the clock port. The constraints' ``at_mean_arrival`` takes as reference the
+register clock pin whose arrival lies nearest the mean, at every corner. A
+budget of 400 ps on the west edge is therefore the time outside the block
+between the neighbour's register and the block's pin, against a clock edge that
+reaches the block's registers about 699 ps after it enters ``clk`` at SS and 437
+ps at FF. For ``hclk`` that is 63 to 64 ps at SS and about 37 ps at FF. The chip
+must account for this insertion when it times paths into and out of the block.
+Its ``clk`` tree should reach the block's ``clk`` pin earlier than the
+neighbours' registers by that mean, because any difference between the two
+arrivals is taken from one side of each port path and given to the other. The hand-off Liberty models time the
+ports from the clock port, so they contain the insertion.
+
+Inside the block, the registers are balanced within the specification's budget
+(Clock tree, Skew and insertion budget). The spread within each level is 38.3
+ps at most at SS (the top's flops) and 20.9 ps at FF, and the levels' mean
+``clk`` arrivals lie within 21.6 ps of each other at SS. SRAM clock pins are
+left out of the skew, because each hangs behind its own clock gate and is timed
+with that lag, and so is the divider's register, whose early clock is part of
+``clk_sensor``'s insertion. The SRAM figure rests on the typical-only SRAM views
+and is an estimate.
+
+The insertion itself misses that budget. ``clk`` reaches the slices' flops after
+up to 728.7 ps at SS and 452.9 ps at FF, and ``clk_sensor`` after 697.4 and
+427.6 ps, against 500 ps and 300 ps. Only ``hclk`` meets it. The sign-off timing
+and the flat timing already count this insertion with its derate, but it is an
+open item.
+
+Port timing
+-----------
+
+Every port has a register next to its pin, and port registers on one clock must
+lie within 5% of the period or 30 ps of their mean arrival. The constraints give
+each interface a delay outside the block, which is the maximum. The minimum is 0
+on every port.
+
+============================  ========  =================  ==================  =====================  =====
+ports                         clock     delay outside, in  delay outside, out  driver                 load
+============================  ========  =================  ==================  =====================  =====
+``cxl_*``                     ``clk``   400 ps             400 ps              ``BUFx4_ASAP7_75t_R``  4 fF
+``dram_*``                    ``clk``   450 ps             450 ps              ``BUFx4_ASAP7_75t_R``  6 fF
+``flash_*``                   ``clk``   550 ps             550 ps              ``BUFx4_ASAP7_75t_R``  10 fF
+AHB ``h*``                    ``hclk``  2.0 ns             2.0 ns              ``BUFx4_ASAP7_75t_R``  10 fF
+``ot_alarm``                  ``clk``   \-                 500 ps              ``BUFx4_ASAP7_75t_R``  10 fF
+``scan_*`` in ``func``        ``clk``   250 ps             250 ps              ``BUFx4_ASAP7_75t_R``  10 fF
+``rst_n``, ``hresetn``        \-        see below          \-                  ``BUFx4_ASAP7_75t_R``  \-
+``clk``, ``hclk``             \-        \-                 \-                  ``BUFx4_ASAP7_75t_R``  \-
+every port in ``scan_shift``  10 ns     3.0 ns             3.0 ns              ``BUFx4_ASAP7_75t_R``  10 fF
+============================  ========  =================  ==================  =====================  =====
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps, with 5% on-chip variation
+early and late on every cell and net, and 10% on the SRAMs and the sensor, whose
+views are typical only. In the functional mode the scan ports get a quarter of
+the period, and those of chain 62, which shifts on ``hclk``, are timed on
+``hclk``. The reset pins have no budget in the functional mode. Their paths are
+asynchronous and are held to one ``clk`` period (1.0 ns) from the pin to the
+synchronizers inside.
+
+Each partition is given 40% of the period (400 ps) between its pins and its
+registers, and the top the other 60%, which holds its wires, bus stages and the
+register at the other end. The partition constraints give every port of
+``pcm_slice`` and ``pcm_missbuf`` the same budget:
+
+==============  ===============  ==============================  =====================  =====
+mode            clock            delay outside, in and out       driver                 load
+==============  ===============  ==============================  =====================  =====
+``func``        ``clk``, 1.0 ns  600 ps                          ``BUFx4_ASAP7_75t_R``  10 fF
+``scan_shift``  ``clk``, 10 ns   6.0 ns                          ``BUFx4_ASAP7_75t_R``  10 fF
+==============  ===============  ==============================  =====================  =====
+
+The minimum delay outside is 0, and the uncertainty and variation are those of
+the top. Every partition port is registered inside the partition. Flat timing
+across the levels holds the shares together: on route-7, with the parasitics of
+m8-1 and signoff-10, ``make check-pcm_top-flat-timing`` gave setup +2 ps and
+hold +32 ps at SS, and setup +193 ps and hold +12 ps at FF, in the functional
+mode. These rest on the typical-only SRAM views and are estimates. Route-8
+repeats route-7's layout.
 
 Sensor
 ------
@@ -177,62 +340,121 @@ generator         ``views/sensor/make_views.py`` writes the LEF and the
 ================  ============================================================
 
 The sensor is centred a third of the die width from the east edge at mid-height,
-the thermal hot spot, with a 10 um ring free of cells around it. Its supply
-comes from a dedicated bump pair on two sites of the bump grid next to it,
-``VDD_SNS`` on the site west of the sensor and ``VSS_SNS`` on the site east of
-it, each with an M8 strap and vias down to the sensor's M7 pins. It runs at 0.7
-V and draws 1.5 mA, and its straps are never joined to the core grid, so LVS
-sees them as nets of their own. The package must bring the pair to the analog
-supply. The rail may drop 2% (14 mV), which leaves 9.3 ohm for each of the two
-paths from bump to pin.
+the thermal hot spot, with a 10 um ring free of cells around it. Its supply is
+described under `Sensor supply`_.
+
+Power
+-----
+
+The core runs at 0.7 V on ``VDD`` and ``VSS``, and the sensor on its own
+``VDD_SNS`` and ``VSS_SNS``. The chip's package must bring both to the block's
+bumps at the sites below.
 
 Core supply
------------
+~~~~~~~~~~~
 
 The core's bumps stand on a 35 um grid over the whole block, ``VDD`` and ``VSS``
-alternating from site to site in both directions, at the sites listed in
-``signoff/pcm_top.bumps.toml``. The power stage writes that list from its grid
-and stops when the committed copy differs. Every core bump lands on a pad at
-least 16 um long over its own rail's 1.6 um M9 strap, which runs north to south
-through the bump's column 1.6 um west (``VDD``) or east (``VSS``) of the site,
-and the pad must contact the strap along those 16 um. The rail's M8 strap
-crosses under the middle of the pad. The drop analysis feeds each bump at
-points every 2 um along the strap under its pad (``signoff/pcm_top.pads.toml``,
-which ``scripts/bump_pads.py`` writes from the site list). M9 is thin: on the
-grid of route-6, fed at one spot a bump, the analysis read 3.18% (``VDD``) and
-3.68% (``VSS``) instead of 2.43% and 2.92% along the pads (signoff-8 and
-signoff-9), so a pad that contacts its strap at one spot only gives a much
-larger drop than the top's budget assumes.
+alternating from site to site in both directions, so that each rail's bumps
+stand 70 um apart in a column and the grid is staggered from column to column.
+The 71 ``VDD`` and 71 ``VSS`` sites and the sensor's pair are listed in
+``signoff/pcm_top.bumps.toml`` in die coordinates, each on its bump's own
+strap. The power stage (``flow/top_power.tcl``) writes that list from its grid
+and stops when the committed copy differs.
 
-The first and last rows of sites stand 5.16 um inside the south and north edges
-of the outline, so a 16 um pad there reaches 2.84 um past it. The analysis counts
-only the part of those pads inside the outline. The chip's bump map must either
-allow that overhang or move those rows inward, and the drop without them has not
-been analysed.
+A pair of 1.6 um M9 straps runs north to south through every column of sites,
+and a pair of 1.6 um M8 straps east to west through every row, with ``VDD`` on
+the west or south side of its line and ``VSS`` on the other. Every core bump
+lands on a pad at least 16 um long over its own rail's M9 strap, 1.6 um west
+(``VDD``) or east (``VSS``) of the site, and the pad must contact the strap
+along those 16 um. The rail's M8 strap crosses under the pad. The first and last
+rows stand 8 um inside the south and north edges instead of on the grid, so that
+every pad lies inside the outline, and their pads still cover their row's M8
+pair.
 
-Port timing
------------
+The drop analysis feeds each bump at points every 2 um along the strap under
+its pad (``signoff/pcm_top.pads.toml``, which ``scripts/bump_pads.py`` writes
+from the site list). M9 is thin (0.4 ohm a square), and on the grid of route-6,
+fed at one spot a bump, the analysis read 3.18% (``VDD``) and 3.68% (``VSS``)
+instead of 2.43% and 2.92% along the pads (signoff-8 and signoff-9). A pad that
+contacts its strap at one spot only therefore gives a much larger drop than the
+top's share assumes.
 
-The budgets count from the mean clock arrival at the port registers. Every port
-has a register next to its pin, and port registers on one clock must lie within
-5% of the period or 30 ps of their mean arrival.
+Sensor supply
+~~~~~~~~~~~~~
 
-============================  ========  =================  ==================  =====================  =====
-ports                         clock     delay outside, in  delay outside, out  driver                 load
-============================  ========  =================  ==================  =====================  =====
-``cxl_*``                     ``clk``   400 ps             400 ps              ``BUFx4_ASAP7_75t_R``  4 fF
-``dram_*``                    ``clk``   450 ps             450 ps              ``BUFx4_ASAP7_75t_R``  6 fF
-``flash_*``                   ``clk``   550 ps             550 ps              ``BUFx4_ASAP7_75t_R``  10 fF
-AHB ``h*``                    ``hclk``  2.0 ns             2.0 ns              ``BUFx4_ASAP7_75t_R``  10 fF
-``ot_alarm``                  ``clk``   \-                 500 ps              ``BUFx4_ASAP7_75t_R``  10 fF
-every port in ``scan_shift``  10 ns     3.0 ns             3.0 ns              ``BUFx4_ASAP7_75t_R``  10 fF
-============================  ========  =================  ==================  =====================  =====
+The sensor's pair stands on two sites of the bump grid in the sensor's row, in
+place of two core bumps: ``VDD_SNS`` on the site west of the sensor and
+``VSS_SNS`` on the site east of it. Each has an M8 strap of its own with vias
+down to the sensor's M7 pins, and the core's M8 pair of that row is cut between
+the two sites. The straps are never joined to the core grid, so LVS sees them as
+nets of their own, and the power stage stops if a core shape touches them. The
+package must bring the pair to the analog supply. The sensor runs at 0.7 V and
+draws 1.5 mA.
 
-Setup uncertainty is 30 ps and hold uncertainty 8 ps. Each partition is given
-40% of the period (400 ps) between its pins and its registers, and the top the
-other 60%, so the partition constraints put 600 ps outside every partition pin.
-Every partition port is registered inside the partition, and the budgets are
-revised from the first flat timing.
+IR drop
+~~~~~~~
+
+A partition's grid hangs from the top's, so their drops add. The
+specification's IR drop section shares the limits out as follows, and the last
+measured figures are those of signoff-9, whose top layout (route-6) had the M8
+pairs between the bump rows and the edge rows 5.16 um inside the outline. The
+drop of the current layout (route-8) has not yet been measured, and its whole
+sign-off run will replace these figures.
+
+=================  ===============  ==============================================  ==================
+level and rail     limit            measured                                        run
+=================  ===============  ==============================================  ==================
+top, ``VDD``       2.5% (17.5 mV)   2.43%                                           signoff-9
+top, ``VSS``       2.5% (17.5 mV)   2.92% (fails)                                   signoff-9
+each partition     0.5% (3.5 mV)    0.34% slice, 0.28% miss buffer                  signoff-9
+core rails summed  3% (21 mV)       ``VSS`` 3.21% through a slice and 3.20%         ``make
+                                    through the miss buffer (fails)                 check-targets`` on
+                                                                                    signoff-9
+sensor rails       2% (14 mV)       0.31%                                           signoff-9
+=================  ===============  ==============================================  ==================
+
+The sensor's 2% at 1.5 mA leaves 9.3 ohm for each of the two paths from bump to
+pin.
+
+Physical checks
+---------------
+
+The sign-off command's drc and lvs checks ran on the GDS of every level. Both
+first hold the GDS to the layout database, with the same cells in the same
+places and every wire and via. The top's GDS holds both partitions' own GDS,
+each copy placed as in the top's layout.
+
+=================  ===============================  ========================================
+level              drc and lvs                      run
+=================  ===============================  ========================================
+``pcm_slice``      pass                             signoff-9 and signoff-10, whole runs
+``pcm_missbuf``    pass                             signoff-9 and signoff-10, whole runs
+``pcm_top``        pass, drc 3 of 3 and lvs 7 of 7  signoff-9 on route-6, whole run
+                   items
+``pcm_top``        pass, drc 3 of 3 and lvs 7 of 7  m8-1 on route-7, partial run
+                   items
+=================  ===============================  ========================================
+
+Route-8 repeats route-7's layout, because moving the edge rows of bump sites
+changed no shape, and no sign-off run has yet read its GDS.
+
+ASAP7 has no sign-off decks, so drc runs the KLayout deck of the open flow's
+ASAP7 platform and fails on every rule that stock blocks do not break. Markers
+of the rules that stock blocks break too are counted but do not fail. A die of
+more than 36 windows of 10 um is checked on 36 windows or on a fifth of them,
+whichever is more, so no level was checked over its whole area. You should
+run the chip's own DRC over the block.
+
+lvs extracts no devices on ASAP7. It holds each cell's layout to its library's,
+traces the GDS's metal and vias to every pin and port, supplies included, and
+reports opens, shorts, ports and n-wells without a tap. The SRAMs and the
+sensor have no layout in the GDS and are checked as black boxes at their pins.
+The sensor's ``VDD_SNS`` and ``VSS_SNS`` pass as nets of their own.
+
+The kit's technology has no antenna rules, so the sign-off command reports its
+antenna check as not applicable at every level, and the antenna count of the
+route stage, which reads the same rules, checks nothing either. The chip's
+antenna check must cover the nets that cross the block's edge.
 
 Hand-off views
 --------------
@@ -308,3 +530,37 @@ also fails when one of these checks fails:
 * each level's clock-to-output falls from SS to TT to FF, which a fast model
   written with the slow corner loaded would not;
 * the committed sensor views equal what ``views/sensor/make_views.py`` writes.
+
+Open items
+----------
+
+These items stand open in ``signoff/pending``, under the keys given:
+
+========================  ==========================================================================
+key                       item
+========================  ==========================================================================
+``pcm_top:ir:drop/VSS``   The top's last whole run (signoff-9, on route-6) failed ir on ``VSS`` with
+                          2.92% (20.4 mV) at ``u_slice2``'s supply pins against 2.5%, because every
+                          bump's current ran 9.5 um along its thin M9 strap to M8 pairs that lay
+                          between the bump rows. ``VDD`` passed at 2.43%. The M8 pairs now run
+                          through the rows, and that layout's drop is not yet measured.
+``targets-ir``            Summed over the levels, ``VSS`` drops 3.21% through a slice and 3.20%
+                          through the miss buffer against 3% (``make check-targets`` on signoff-9).
+                          ``VDD`` and the sensor's rails (0.31%) meet their limits.
+``bump-edge-rows``        The first and last rows of core bump sites stood 5.16 um inside the south
+                          and north edges, so a 16 um pad there reached 2.84 um past the outline.
+                          They now stand 8 um inside, so every pad lies within it, and the drop
+                          with the rows there has not yet been analysed.
+``targets-cells``         The final layouts of all levels hold 191,704 cells, taps and fill
+                          excluded, against the requirement's estimate of about 116,000. Synthesis
+                          gives 116,735, and scan enable trees, port buffers, clock trees and hold
+                          buffers add the rest.
+``mutant-survivors``      Eight mutants survive the testbench (slice 108 and 109, miss buffer 7 and
+                          27, top 18, 94, 97 and 103). Each was traced to a change that does not
+                          reach the ports as the specification defines them. A test for slice
+                          108 would need an installation timing that the specification does not
+                          give.
+========================  ==========================================================================
+
+The clock insertion above the specification's budget (728.7 ps at SS against
+500 ps, see `Clocks`_) is open as well, and ``make check-targets`` fails on it.

@@ -32,6 +32,10 @@ of route-4 and route-6 that the flow of `a905e8e` builds, with the drop
 analysis fed along the bump pads since `40ecfcd`; the testbench figures from the RTL of `a342397` and the
 cases of `d6db710`.
 
+For chip integration, `doc/integration.rst` gives the neighbours' contracts,
+the port and clock budgets, the bump sites, the physical checks and the
+hand-off views.
+
 ## Targets and results
 
 | target | specification | measured | run |
