@@ -87,11 +87,11 @@ set_output_delay {*}$on_clk -min 0 [get_ports ot_alarm]
 # Scan data has its 3.0 ns budget only in scan shift. Here it gets a quarter of
 # the period outside, which leaves the top's wire to a partition about 320 ps
 # (a partition takes scan_in by 600 ps and drives scan_out by 400 ps).
-# The hclk chain (62, after the partitions' 38 chains and the top's 24 on clk)
+# The hclk chain (72, after the partitions' 38 chains and the top's 34 on clk)
 # has its ports timed on hclk, so that its first and last flops see no path
 # from or to clk
-set hclk_scan_chain 62
-set scan_chains 64
+set hclk_scan_chain 72
+set scan_chains 74
 set clk_scan_in {}
 set clk_scan_out {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {

@@ -34,9 +34,9 @@ set_output_delay {*}$on_hclk -max $port_delay $ahb_outputs
 set_output_delay {*}$on_hclk -min 0 $ahb_outputs
 
 # Ports on clk: CXL, DRAM, flash, alarm, test and resets. The hclk chain
-# (62) shifts on hclk, so its ports are timed there.
-set hclk_scan_chain 62
-set scan_chains 64
+# (72) shifts on hclk, so its ports are timed there.
+set hclk_scan_chain 72
+set scan_chains 74
 set clk_scan_in {}
 set clk_scan_out {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {

@@ -49,7 +49,7 @@ package pcm_pkg;
   // Scan chains per level and clock domain
   localparam int SLICE_SCAN_CHAINS = 6;
   localparam int MISSBUF_SCAN_CHAINS = 14;
-  localparam int TOP_CLK_SCAN_CHAINS = 24;
+  localparam int TOP_CLK_SCAN_CHAINS = 34;
   localparam int TOP_HCLK_SCAN_CHAINS = 1;
   localparam int TOP_SENSOR_SCAN_CHAINS = 1;
   localparam int TOP_SCAN_CHAINS = TOP_CLK_SCAN_CHAINS + TOP_HCLK_SCAN_CHAINS + TOP_SENSOR_SCAN_CHAINS;
