@@ -18,6 +18,9 @@ TEST_ENABLES = ["scan_en", "scan_mode"]
 MACRO_MODELS = ["models/fakeram_256x64.v", "models/fakeram_256x128.v", "models/fakeram7_256x34.v",
                 "models/fakeregfile_64x64.v", "rtl/pcm_thermal_sensor.sv"]
 SHIFT_PERIOD_NS = 10
+CHAIN_LIMIT = 800
+CHAIN_BALANCE = 0.10
+PACKAGE = "rtl/pcm_pkg.sv"
 TAIL_CYCLES = 96
 MATCH_WINDOW = 64
 
@@ -144,6 +147,29 @@ class Level:
             flops += inner_flops
             inversions += inner_inversions
             net = self.output_net(instance, exit_bit)
+
+
+def read_package(path):
+    """Integer parameters of the package, each computed from those above it"""
+    values = {}
+    with open(path) as file:
+        for line in file:
+            match = re.match(r"\s*localparam\s+int\s+(\w+)\s*=\s*([\w\s+*()-]+);", line)
+            if not match:
+                continue
+            expression = re.sub(r"[A-Za-z_]\w*", lambda name: str(values[name.group(0)]), match.group(2))
+            values[match.group(1)] = int(eval(expression, {"__builtins__": {}}))
+    return values
+
+
+def clk_chain_count(level, package):
+    """Chains on clk at the start of a level's ports, and the level's chains in all"""
+    if level == "pcm_slice":
+        return package["SLICE_SCAN_CHAINS"], package["SLICE_SCAN_CHAINS"]
+    if level == "pcm_missbuf":
+        return package["MISSBUF_SCAN_CHAINS"], package["MISSBUF_SCAN_CHAINS"]
+    partitions = package["SLICES"] * package["SLICE_SCAN_CHAINS"] + package["MISSBUF_SCAN_CHAINS"]
+    return partitions + package["TOP_CLK_SCAN_CHAINS"], package["SCAN_CHAINS"]
 
 
 def read_cells():
@@ -286,6 +312,26 @@ def main():
         say(failure)
     if failures:
         verdict(False, f"{level}: {len(failures)} of {width} chains cannot be traced")
+
+    # Hold the clk chains of every level within the length limit and within
+    # the balance of one another
+    try:
+        package = read_package(PACKAGE)
+        clk_chains, planned = clk_chain_count(level, package)
+    except (OSError, KeyError, SyntaxError, ValueError) as error:
+        verdict(False, f"{level}: the chain plan cannot be read from {PACKAGE}: {error!r}")
+    if width != planned:
+        verdict(False, f"{level}: {width} scan ports, the package plans {planned} chains")
+    clk_lengths = [flops for index, flops, _ in chains if index < clk_chains]
+    longest = max(clk_lengths)
+    shortest = min(clk_lengths)
+    say(f"{len(clk_lengths)} clk chains of {shortest} to {longest} flops, "
+        f"{100.0 * (longest - shortest) / longest:.1f}% apart")
+    if longest > CHAIN_LIMIT:
+        verdict(False, f"{level}: a clk chain holds {longest} flops, over {CHAIN_LIMIT}")
+    if longest - shortest > CHAIN_BALANCE * longest:
+        verdict(False, f"{level}: clk chains of {shortest} to {longest} flops differ by more than "
+                f"{100 * CHAIN_BALANCE:.0f}%")
 
     # Write the bench, the pattern and the low-threshold cells
     os.makedirs(out, exist_ok=True)
