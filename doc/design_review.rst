@@ -6,7 +6,8 @@ independent passes (ordinary operation, limits with errors and mode changes, and
 the budgets), and each finding below was shown with a failing case. The plan was
 then fixed, and no requirement was eased. Rows R1 to R12 and the minor rows are
 the findings of that review. Rows D1 to D6 are cases found after it and settled
-as design decisions before the RTL was written. The last column names the test
+as design decisions before the RTL was written. Row L1 was found by a review
+of the implemented design after RTL freeze. The last column names the test
 or run that covers each row. A testbench run is named by its plusarg
 (``test=directed``), with the case inside it in parentheses.
 
@@ -123,6 +124,10 @@ D6   A dirty page is evicted, ``rst_n`` is         serious   The back-end execut
      asserted, and the page is requested again.              one NAND page in queue order, whatever their  ``test=reset_core`` (a dirty page
      The new fetch overtakes the eviction in the             frames, also across ``rst_n``.                evicted, ``rst_n``, the page written
      back-end and reads stale NAND data.                                                                   again)
+L1   The top's 24 ``clk`` chains held 775 and 776  minor     The top has 34 ``clk`` chains (547 and 548    ``make check-pcm_top-scan-shift``,
+     flops against the partitions' 527 to 560, so            flops), and every ``clk`` chain of the        which fails when the ``clk`` chains
+     every scan load took 776 shift cycles where             block lies within 10% of every other.         of the levels differ by more than
+     the slices need 560.                                                                                  10%
 ===  ============================================  ========  ============================================  ====================================
 
 Open weaknesses

@@ -456,6 +456,28 @@ antenna check as not applicable at every level, and the antenna count of the
 route stage, which reads the same rules, checks nothing either. The chip's
 antenna check must cover the nets that cross the block's edge.
 
+Scan
+----
+
+The block has 74 scan chains, each from its own ``scan_in`` bit to the
+``scan_out`` bit of the same index. To shift, you hold ``scan_mode`` and
+``scan_en`` high and run ``clk`` and ``hclk`` at the 10 ns shift period. Every
+chain inverts, so a pattern comes out inverted after an odd number of flops.
+
+=========  ============================  ========  =============
+chains     level and domain              clock     flops a chain
+=========  ============================  ========  =============
+0 to 23    slices 0 to 3, six each       ``clk``   559 to 560
+24 to 37   miss buffer                   ``clk``   527 to 528
+38 to 71   top, ``clk``                  ``clk``   547 to 548
+72         top, ``hclk``                 ``hclk``  80
+73         top, ``clk_sensor``           ``clk``   23
+=========  ============================  ========  =============
+
+Every ``clk`` chain lies within 10% of every other, so a load takes 560 shift
+cycles (5.6 us), set by the slices. The ``clk_sensor`` chain shifts on ``clk``,
+because ``scan_mode`` selects ``clk`` in place of the divided clock.
+
 Hand-off views
 --------------
 

@@ -69,8 +69,9 @@ ot_alarm         out  1            clk    over-temperature alarm, low while scan
                                           high
 scan_en          in   1            \-     scan shift enable
 scan_mode        in   1            \-     test mode
-scan_in          in   SCAN_CHAINS  \-     one bit a chain
-scan_out         out  SCAN_CHAINS  \-     \-
+scan_in          in   74           \-     one bit a chain (``SCAN_CHAINS``), numbered as
+                                          the specification's Test section gives
+scan_out         out  74           \-     \-
 ===============  ===  ===========  =====  ==============================================
 
 Transfers

@@ -871,38 +871,49 @@ Test
 
 Scan flops replace every register but the reset synchronizers. Chains stay
 inside one clock domain and one level, hold at most 800 flops, and are balanced
-within 10% among the chains of one clock domain in each level. No chain ends on
-a synchronizer's first stage. ASAP7's scan flop has only an inverted output, so
-chains invert. Every clock gate's test enable is ``scan_en``.
+within 10% among the chains of one clock domain in each level. Every ``clk``
+chain of the block, in the slices, the miss buffer and the top alike, is also
+within 10% of every other, because the longest chain sets the shift time of the
+whole block. No chain ends on a synchronizer's first stage. ASAP7's scan flop
+has only an inverted output, so chains invert. Every clock gate's test enable is
+``scan_en``.
 
 ===================  ======  ==========================
 level and domain     chains  parameter
 ===================  ======  ==========================
 each slice           6       ``SLICE_SCAN_CHAINS``
 miss buffer          14      ``MISSBUF_SCAN_CHAINS``
-top, ``clk``         24      ``TOP_CLK_SCAN_CHAINS``
+top, ``clk``         34      ``TOP_CLK_SCAN_CHAINS``
 top, ``hclk``        1       ``TOP_HCLK_SCAN_CHAINS``
 top, ``clk_sensor``  1       ``TOP_SENSOR_SCAN_CHAINS``
-**total**            64      ``SCAN_CHAINS``
+**total**            74      ``SCAN_CHAINS``
 ===================  ======  ==========================
 
 The top brings every chain of every level to its own ``scan_in`` and
-``scan_out`` bit: slices 0 to 3 first, then the miss buffer, then the top's
-``clk``, ``hclk`` and ``clk_sensor`` chains.
+``scan_out`` bit: slices 0 to 3 first (chains 0 to 23), then the miss buffer
+(24 to 37), then the top's ``clk`` chains (38 to 71), its ``hclk`` chain (72)
+and its ``clk_sensor`` chain (73).
 
 A level needs at least its flop count divided by 800 chains in each clock
-domain. The synthesis at 18 entries gives these counts:
+domain. The scan stage of the layouts at 18 entries counts these flops:
 
-================  ======  ==============  =====================  =============
-level             flops   chains needed   chains in the package  flops a chain
-================  ======  ==============  =====================  =============
-slice             3,355   5               6                      560
-miss buffer       7,379   10              14                     527
-top, all domains  18,718  24 for ``clk``  24                     about 775
-================  ======  ==============  =====================  =============
+=======================  ======  =============  =====================  =============
+level and domain         flops   chains needed  chains in the package  flops a chain
+=======================  ======  =============  =====================  =============
+slice                    3,355   5              6                      559 to 560
+miss buffer              7,379   10             14                     527 to 528
+top, ``clk``             18,603  24             34                     547 to 548
+top, ``hclk``            80      1              1                      80
+top, ``clk_sensor``      23      1              1                      23
+=======================  ======  =============  =====================  =============
 
-The top's margin is small, so its chain count is checked again after each change
-of its RTL.
+The partitions' counts fix the range of the top's ``clk`` chains. Against the
+miss buffer's 527 flops a chain, no ``clk`` chain may hold more than 585, and
+against the slices' 560 none may hold fewer than 504. The top's 34 chains keep
+its own below the slices', so the slices set the shift time at 560 cycles
+(5.6 us at the 100 MHz shift clock). The 34 chains stay within that range for
+17,136 to 19,890 ``clk`` flops at the top. The top's scan shift check fails when
+any two ``clk`` chains of the block differ by more than 10%.
 
 The top holds far more flops than the write buffer's 6,912 that its estimate
 rested on. Besides the write buffer, the replay FIFO (four lines of data and
