@@ -53,7 +53,7 @@ hand-off views.
 | static IR drop, partitions | 0.5% each | 0.34% slice, 0.28% miss buffer | signoff-9 |
 | static IR drop, core rails summed, and sensor rail | 3%, 2% | fails on `VSS`: 2.92% at the top, 3.21% summed through a slice and 3.20% through the miss buffer; `VDD` 2.43% at the top; sensor rails 0.31% | `make check-targets` on signoff-9 |
 | SRAM power | 3 mW each | 1.333 mW worst (the slice's PLRU file) (estimate: typical-only SRAM views) | `make check-targets` |
-| scan shift | every chain | 64 chains at the top, 6 in the slice, 14 in the miss buffer, shift in exactly their length through the final netlists | `make check-LEVEL-scan-shift` |
+| scan shift | every chain, `clk` chains within 10% of each other | 74 chains at the top (every `clk` chain of the block 527 to 560 flops), 6 in the slice, 14 in the miss buffer, shift in exactly their length through the final netlists | `make check-LEVEL-scan-shift` (top on scan-1) |
 | no unknown control output after reset | none | 0 over 2,571 `clk` and 641 `hclk` cycles | `make check-pcm_top-four-state` |
 | flat timing across the levels | met, levels' clocks within 50 ps | setup +27 ps, hold +9 ps (FF), clock offset 12 ps (SS) and 3 ps (FF), both modes | `make check-pcm_top-flat-timing` on signoff-9 |
 
