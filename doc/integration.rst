@@ -273,7 +273,7 @@ every port in ``scan_shift``  10 ns     3.0 ns             3.0 ns              `
 Setup uncertainty is 30 ps and hold uncertainty 8 ps, with 5% on-chip variation
 early and late on every cell and net, and 10% on the SRAMs and the sensor, whose
 views are typical only. In the functional mode the scan ports get a quarter of
-the period, and those of chain 62, which shifts on ``hclk``, are timed on
+the period, and those of chain 72, which shifts on ``hclk``, are timed on
 ``hclk``. The reset pins have no budget in the functional mode. Their paths are
 asynchronous and are held to one ``clk`` period (1.0 ns) from the pin to the
 synchronizers inside.
