@@ -163,8 +163,8 @@ rep_slice         out  2
 rep_entry         out  6
 rep_credit        in   1      one entry of the top's replay FIFO freed (``REPLAY_FIFO_DEPTH``)
 scan_en           in   1
-scan_in           in   6      one bit a chain (``MISSBUF_SCAN_CHAINS``)
-scan_out          out  6      ``MISSBUF_SCAN_CHAINS``
+scan_in           in   14     one bit a chain (``MISSBUF_SCAN_CHAINS``)
+scan_out          out  14     ``MISSBUF_SCAN_CHAINS``
 ================  ===  =====  =============================================================
 
 Slots are a common pool of 256. The credits that each slice holds keep its use
