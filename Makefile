@@ -81,9 +81,10 @@ ci-flow:
 	$(MAKE) early
 
 # Layout picture of the routed top level, committed as doc/layout.png
-picture: build/pcm_top/final/pcm_top.def build/pcm_slice/final/pcm_slice.lef build/pcm_missbuf/final/pcm_missbuf.lef
-	PICTURE_DEF=$< PICTURE_LEFS="$(filter %.lef,$^)" PICTURE_PNG=doc/layout.png \
-	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
+picture: build/pcm_top/final/pcm_top.def build/pcm_slice/final/pcm_slice.lef build/pcm_missbuf/final/pcm_missbuf.lef \
+  signoff/pcm_top.bumps.toml scripts/layout_picture.tcl scripts/picture_overlay.py
+	PICTURE_DEF=$< PICTURE_LEFS="$(filter %.lef,$^)" PICTURE_BUMPS=$(filter %.toml,$^) PICTURE_PNG=doc/layout.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(LAYOUT_THREADS) -exit scripts/layout_picture.tcl
 
 # Hand-off views of every level and of the sensor
 HANDOFF := build/handoff
