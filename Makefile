@@ -34,7 +34,7 @@ signoff-quick:
 # Whole sign-off: every level built to GDS, the command run on each level
 # in turn (partitions first, since the top reads their verdicts), then the
 # own checks that read these runs. One run at a time, for memory.
-signoff: $(addprefix final-,$(LEVELS))
+signoff: $(addprefix final-,$(LEVELS)) views-sensor
 	signoff lock
 	@status=0; \
 	for level in $(LEVELS); do \
@@ -45,6 +45,12 @@ signoff: $(addprefix final-,$(LEVELS))
 	done; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
+
+# Sensor views from their generator, which the top's sign-off compares with
+# the committed ones
+.PHONY: views-sensor
+views-sensor:
+	python3 views/sensor/make_views.py --out build/sensor
 
 # Constraints and taps of every level before routing
 early: $(addprefix early-,$(LEVELS))

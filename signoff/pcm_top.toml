@@ -84,6 +84,15 @@ modes = ["func"]
 input_ns = [0.0, 0.25]
 output_ns = [0.0, 0.25]
 
+# Sensor views as their generator writes them (make views-sensor)
+[[rebuilt]]
+committed = "views/sensor/pcm_thermal_sensor.lef"
+built = "build/sensor/pcm_thermal_sensor.lef"
+
+[[rebuilt]]
+committed = "views/sensor/pcm_thermal_sensor_*.lib"
+built = "build/sensor/pcm_thermal_sensor_*.lib"
+
 # Hardened partitions, with the views that their own final layouts wrote
 [[macro]]
 name = "pcm_slice"

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Thermal and voltage sensor views"""
 
+import argparse
 from pathlib import Path
 
 NAME = "pcm_thermal_sensor"
@@ -231,7 +232,11 @@ library ({NAME}_{corner}) {{
 
 
 def main():
-    folder = Path(__file__).resolve().parent
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", type=Path, default=Path(__file__).resolve().parent,
+                        help="folder of the views (default: this script's own)")
+    folder = parser.parse_args().out
+    folder.mkdir(parents=True, exist_ok=True)
     write_lef(folder / f"{NAME}.lef")
     print(f"wrote {NAME}.lef")
     for corner, temperature, volts in CORNERS:
