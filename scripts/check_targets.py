@@ -27,7 +27,11 @@ SENSOR_SIZE_UM = 30.0
 TREE_CLOCKS = ["clk", "hclk", "clk_sensor"]
 TREE_CORNERS = {"SS": (0.500, 0.050), "FF": (0.300, 0.030)}
 
+TARGETS = ["cells", "srams", "slvt", "utilization", "sensor", "sensor-ring", "channels", "sram-power",
+           "core-ir", "sensor-ir", "clock-trees"]
+
 results = []
+selected = None
 
 
 def say(text):
@@ -35,6 +39,9 @@ def say(text):
 
 
 def record(name, passed, text):
+    target = "utilization" if name.startswith("utilization ") else name
+    if selected is not None and target not in selected and name != "layout":
+        return
     results.append((name, passed))
     print(f"{'pass' if passed else 'FAIL'} {name}: {text}", flush=True)
 
@@ -364,12 +371,19 @@ def main():
     parser.add_argument("--signoff-dir", default="build/signoff", help="folder of the sign-off runs, one per level")
     parser.add_argument("--checker", default="openroad -threads 2", help="OpenROAD command for the floorplan check")
     parser.add_argument("--tree-dir", default="build/checks/flat_timing", help="folder of the flat timing's clock figures")
+    parser.add_argument("--target", action="append", choices=TARGETS,
+                        help="judge only this target (repeatable; default every target)")
     arguments = parser.parse_args()
+    global selected
+    wanted = set(arguments.target or TARGETS)
+    if arguments.target:
+        selected = {target.replace("-", " ") for target in wanted}
+        say(f"judging only {', '.join(sorted(wanted))}")
 
     # Read the placed layout of every level
     layouts = {}
     missing = []
-    for level in LEVELS:
+    for level in LEVELS if wanted & {"cells", "srams", "slvt", "sensor", "sensor-ring", "channels"} else []:
         path = placed_def(level)
         if path is None:
             missing.append(f"build/{level}/layout/detail_place.def")
@@ -381,16 +395,28 @@ def main():
             record("layout", False, str(error))
             missing.append(path)
 
-    check_cells(layouts, missing)
-    check_floorplan_targets(layouts, arguments.checker)
-    check_sram_power(arguments.signoff_dir)
-    check_ir(arguments.signoff_dir)
-    check_clock_trees(arguments.tree_dir)
+    if wanted & {"cells", "srams", "slvt"}:
+        check_cells(layouts, missing)
+    if wanted & {"utilization", "sensor", "sensor-ring", "channels"}:
+        check_floorplan_targets(layouts, arguments.checker)
+    if "sram-power" in wanted:
+        check_sram_power(arguments.signoff_dir)
+    if wanted & {"core-ir", "sensor-ir"}:
+        check_ir(arguments.signoff_dir)
+    if "clock-trees" in wanted:
+        check_clock_trees(arguments.tree_dir)
 
     failed = [name for name, passed in results if not passed]
+    judged = ", ".join(name for name, _ in results)
+    if not results:
+        print("FAIL targets: nothing judged")
+        sys.exit(1)
     if failed:
         print(f"FAIL targets: {len(failed)} of {len(results)} not met or not measured ({', '.join(failed)})")
         sys.exit(1)
+    if selected is not None:
+        print(f"PASS targets: all {len(results)} judged met ({judged}); the other targets not judged")
+        return
     print(f"PASS targets: all {len(results)} met")
 
 
