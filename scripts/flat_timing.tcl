@@ -25,9 +25,14 @@ proc verdict {passed text} {
 
 # Return the netlist of a level and its parasitics for a corner: the sign-off
 # run's routed netlist and SPEF, or with FLAT_SOURCE=latest the most advanced
-# netlist that exists, which before routing has no parasitics
+# netlist that exists, which before routing has no parasitics. FLAT_SOURCE=final
+# takes the flow's final netlist and its one extraction for every corner, which
+# needs no sign-off run.
 proc level_inputs {level corner} {
   global signoff_dir netlist_source
+  if {$netlist_source eq "final"} {
+    return [list build/$level/final/$level.v build/$level/final/$level.spef routed]
+  }
   set final $signoff_dir/full-$level/layout/final.v
   set spef $signoff_dir/full-$level/parasitics/$corner.spef
   if {[file exists $final] || $netlist_source eq "signoff"} {
@@ -41,8 +46,8 @@ proc level_inputs {level corner} {
   return [list build/$level/synth/$level.v {} synthesized]
 }
 
-if {$netlist_source ni {signoff latest}} {
-  verdict 0 "FLAT_SOURCE is $netlist_source, not signoff or latest"
+if {$netlist_source ni {signoff latest final}} {
+  verdict 0 "FLAT_SOURCE is $netlist_source, not signoff, latest or final"
 }
 
 # Start a session for each mode and corner, and collect their result lines
@@ -109,6 +114,9 @@ if {![info exists ::env(FLAT_MODE)]} {
   }
   if {$estimate} {
     verdict 0 "[join $figures {, }] ns, but without routed parasitics of every level (an estimate, not a sign-off figure)"
+  }
+  if {$netlist_source eq "final"} {
+    verdict 1 "[join $figures {, }] ns, routed with the flow's own extraction at every corner, not the sign-off's (an estimate)"
   }
   verdict 1 "[join $figures {, }] ns, routed with extracted parasitics (SRAM views typical only, an estimate)"
 }
