@@ -58,3 +58,12 @@ input_ns = [0.0, 6.0]
 output_ns = [0.0, 6.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
+
+# Scan shift simulation, on a netlist in which one flop of chain 0 has lost
+# its scan enable and captures functional data while the chain shifts
+[[fault]]
+name = "scan_enable_cut"
+build = "python3 tests/cases/faults/plant.py tie-scan-enable build/pcm_slice/final/pcm_slice.v 'u_input_queue.arrival[10]'"
+command = "make -s check-pcm_slice-scan-shift"
+says = "chains do not shift"
+needs = ["build/pcm_slice/final/pcm_slice.v"]
