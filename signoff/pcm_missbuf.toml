@@ -58,3 +58,13 @@ input_ns = [0.0, 6.0]
 output_ns = [0.0, 6.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
+
+# Floorplan check, on a placed DEF in which the descriptor SRAM has been
+# moved 10 um off the north edge of the core. The database stays as it is,
+# so make must not rebuild it from the damaged copy.
+[[fault]]
+name = "descriptor_sram_off_edge"
+build = "python3 tests/cases/faults/plant.py move-component build/pcm_missbuf/layout/detail_place.def u_descriptor.u_ram 0 -10"
+command = "make -s -o build/pcm_missbuf/layout/detail_place.odb check-floorplan-pcm_missbuf LAYOUT_THREADS=2"
+says = "u_descriptor.u_ram is not on the north edge of the core"
+needs = ["build/pcm_missbuf/layout/power.def", "build/pcm_missbuf/layout/detail_place.def"]
