@@ -152,3 +152,33 @@ reason = "loaded on hclk only while no request is out and captured on clk behind
 scheme = "qualified"
 from = ["u_ahb_registers.answer_*"]
 reason = "loaded on clk with the acknowledge and captured on hclk behind the synchronized acknowledge"
+
+# Own checks on planted faults
+
+# Four-state simulation, with the alarm register left out of the core reset
+[[fault]]
+name = "alarm_without_reset"
+patch = "tests/cases/faults/alarm_without_reset.patch"
+command = "make -s check-pcm_top-four-state"
+says = "control outputs: ot_alarm unknown"
+
+# Targets, with every logic cell of the slice's final layout taken to SLVT. Cells
+# and the drop miss on the clean design and need the levels' sign-off runs,
+# so only the SRAM count and the SLVT share are judged here.
+[[fault]]
+name = "slice_all_slvt"
+build = "python3 tests/cases/faults/plant.py swap-threshold build/pcm_slice/final/pcm_slice.def"
+command = "python3 scripts/check_targets.py --target srams --target slvt"
+says = "FAIL slvt:"
+needs = ["build/pcm_top/final/pcm_top.def", "build/pcm_slice/final/pcm_slice.def", "build/pcm_missbuf/final/pcm_missbuf.def"]
+
+# Flat timing, with the miss buffer's clock input wire 20 times as resistive,
+# which delays its registers' clock by 50 to 60 ps. It reads the flow's final
+# netlists and extraction, so that it does not wait for the sign-off runs'
+# output, of which the top's is written by this same run.
+[[fault]]
+name = "missbuf_clock_late"
+build = "python3 tests/cases/faults/plant.py slow-net build/pcm_missbuf/final/pcm_missbuf.spef clk 20"
+command = "make -s check-pcm_top-flat-timing FLAT_SOURCE=final CHECK_THREADS=2"
+says = "clk insertion differs by"
+needs = ["build/pcm_top/final/pcm_top.v", "build/pcm_top/final/pcm_top.spef", "build/pcm_slice/final/pcm_slice.v", "build/pcm_slice/final/pcm_slice.spef", "build/pcm_missbuf/final/pcm_missbuf.v", "build/pcm_missbuf/final/pcm_missbuf.spef"]
