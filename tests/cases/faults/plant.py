@@ -39,6 +39,18 @@ def tie_scan_enable(arguments):
     replace(arguments.netlist, text[:match.start(2)] + "1'b0" + text[match.end(2):])
 
 
+def cross_chains(arguments):
+    text = read(arguments.netlist)
+    pattern = re.compile(r"\s" + re.escape(arguments.instance) + r"\s+\([^;]*?\.scan_in\(\{\s*(\S+),\s*(\S+),", re.S)
+    match = pattern.search(text)
+    if not match:
+        sys.exit(f"plant: no scan_in bus on {arguments.instance} in {arguments.netlist}")
+    first, second = match.group(1), match.group(2)
+    say(f"{arguments.instance}: scan_in nets {first} and {second} swapped in {arguments.netlist}")
+    replace(arguments.netlist, text[:match.start(1)] + second + text[match.end(1):match.start(2)] + first
+            + text[match.end(2):])
+
+
 def move_component(arguments):
     text = read(arguments.def_file)
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -89,6 +101,11 @@ def main():
     command.add_argument("netlist")
     command.add_argument("instance", help="flop name without its escape and its $_DFF suffix")
     command.set_defaults(run=tie_scan_enable)
+
+    command = faults.add_parser("cross-chains", help="swap the top two scan_in nets of a block instance")
+    command.add_argument("netlist")
+    command.add_argument("instance")
+    command.set_defaults(run=cross_chains)
 
     command = faults.add_parser("move-component", help="move a placed component of a DEF")
     command.add_argument("def_file")
