@@ -21,7 +21,8 @@ $(foreach level,$(CHECK_LEVELS),check-$(level)-scan-shift): check-%-scan-shift:
 	python3 scripts/scan_shift.py $*
 
 # Time the levels flat, from the sign-off runs' netlists and parasitics
-# (FLAT_SOURCE=latest takes the most advanced netlist of each level)
+# (FLAT_SOURCE=latest takes the most advanced netlist of each level, and
+# FLAT_SOURCE=final the flow's final netlists and extraction)
 check-pcm_top-flat-timing:
 	FLAT_SOURCE=$(FLAT_SOURCE) FLAT_THREADS=$(CHECK_THREADS) $(CHECK_TIMER) scripts/flat_timing.tcl
 
