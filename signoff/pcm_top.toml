@@ -162,6 +162,26 @@ patch = "tests/cases/faults/alarm_without_reset.patch"
 command = "make -s check-pcm_top-four-state"
 says = "control outputs: ot_alarm unknown"
 
+# Floorplan check, with the sensor moved 6 um west of its planned centre in
+# a copy of the placed DEF, the database marked old so that make keeps it
+[[fault]]
+name = "sensor_off_centre"
+build = "python3 tests/cases/faults/plant.py move-component build/pcm_top/layout/detail_place.def u_sensor -6 0"
+command = "make -s -o build/pcm_top/layout/detail_place.odb check-floorplan-pcm_top LAYOUT_THREADS=2"
+says = "macros: sensor centre at"
+needs = ["build/pcm_top/layout/power.def", "build/pcm_top/layout/detail_place.def"]
+
+# Scan shift simulation, with two chains crossed where they enter u_slice0
+# in a copy of the top's netlist. Its clean run shifts every chain of the
+# top for about 11 minutes, so it runs in release runs only.
+[[fault]]
+name = "chains_crossed_at_slice"
+build = "python3 tests/cases/faults/plant.py cross-chains build/pcm_top/final/pcm_top.v u_slice0"
+command = "make -s check-pcm_top-scan-shift"
+says = "chains cannot be traced"
+needs = ["build/pcm_top/final/pcm_top.v", "build/pcm_slice/final/pcm_slice.v", "build/pcm_missbuf/final/pcm_missbuf.v"]
+release = true
+
 # Targets, with every logic cell of the slice's final layout taken to SLVT. Cells
 # and the drop miss on the clean design and need the levels' sign-off runs,
 # so only the SRAM count and the SLVT share are judged here.
