@@ -336,7 +336,9 @@ simulation model  ``models/pcm_thermal_sensor.sv``, which raises ``valid`` for
                   ``sensor_stimulus_pkg``
 synthesis stub    ``rtl/pcm_thermal_sensor.sv``, ports only
 generator         ``views/sensor/make_views.py`` writes the LEF and the
-                  Liberty files
+                  Liberty files, and ``make views-sensor`` writes them to
+                  ``build/sensor/``, where the top's sign-off compares them
+                  with the committed views
 ================  ============================================================
 
 The sensor is centred a third of the die width from the east edge at mid-height,

@@ -951,6 +951,49 @@ The sustained workload also gives the activity for the power analysis. Every
 reset is tested alone in mid-traffic, with an access in the first cycle after it
 ends.
 
+Faults of the own checks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the project's own checks is shown to fail on a planted fault by a
+``[[fault]]`` entry of the sign-off configuration. The sign-off copies the
+project and its build, runs the check on the clean copy, where it must pass,
+then plants the fault and runs it again, where it must fail with the message
+below. The patch and the planting script are in ``tests/cases/faults/``, and a
+planted file is replaced in the copy, never written through a link into the
+build.
+
+==============================  ===========  ==============================================  ==============================================
+check                           entry of     planted fault                                   failure it must print
+==============================  ===========  ==============================================  ==============================================
+scan shift                      slice        one flop of chain 0 with its scan enable tied   ``chains do not shift``
+                                             low in the final netlist
+scan shift, across the levels   top,         two chains crossed at the scan inputs of        ``chains cannot be traced``
+                                release      ``u_slice0`` in the top's final netlist
+floorplan                       miss buffer  the descriptor SRAM 10 um off the north edge    ``u_descriptor.u_ram is not on the north edge
+                                             in the placed DEF                               of the core``
+floorplan                       top          the sensor 6 um west of its planned centre in   ``macros: sensor centre at``
+                                             the placed DEF
+four-state simulation           top          the alarm register left out of the core reset   ``control outputs: ot_alarm unknown``
+targets                         top          every logic cell of the slice's final DEF       ``FAIL slvt:``
+                                             taken to SLVT
+flat timing                     top          the miss buffer's clock input wire 20 times as  ``clk insertion differs by``
+                                             resistive in its SPEF
+==============================  ===========  ==============================================  ==============================================
+
+Two entries judge less than the whole check. The target check then judges
+only the SRAM count and the SLVT share (``--target``), because the cell count
+and the summed drop fail on the clean design and the drop needs the levels'
+sign-off runs. Flat timing then reads the flow's final netlists and its one
+extraction for both corners (``FLAT_SOURCE=final``), because the top's
+sign-off output is written by the same run that plants the fault. The entry
+marked release runs only with ``signoff run --release``, because its clean run
+shifts every chain of the top for about 11 minutes.
+
+The committed sensor views are compared at the top's sign-off with those that
+``make views-sensor`` writes from ``views/sensor/make_views.py`` into
+``build/sensor/`` (``[[rebuilt]]``), so a view that differs from its generator
+fails there.
+
 Model checking
 ~~~~~~~~~~~~~~
 

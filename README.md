@@ -84,6 +84,9 @@ Closed:
   the top to its end (signoff-9)
 - the four-state simulation, the scan shift of every chain of every level on
   the final netlists, and flat timing across the levels
+- a planted fault for each own check, which the check catches under
+  `signoff run --only faults` (specification, Faults of the own checks), and
+  the committed sensor views compared with their generator's (`--only rebuilt`)
 
 Open, each listed in `signoff/pending` with its figure:
 
@@ -113,6 +116,7 @@ project's sign-off. `build/` may be a link to a cache folder.
 | `make signoff` | every level to GDS, `signoff run` on each level in turn, then the own checks |
 | `make model` | both Murphi models, outside CI |
 | `make own-checks` | scan shift, four-state simulation, flat timing and target scripts |
+| `make views-sensor` | the sensor's LEF and Liberty from their generator, in `build/sensor/`, for the top's sign-off to compare |
 | `make picture` | `doc/layout.png` from the routed top |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of every level, and the sensor's views, in `build/handoff/` |
 | `.ci/run` | the checks that every landing passes, coverage among them |
