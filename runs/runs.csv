@@ -67,9 +67,9 @@ route-7,pcm_top,final,13.7,0.0,12.9,0,0,88874.8,after the M8 pairs moved onto th
 signoff-10,pcm_slice,signoff,123.3,n/a,12.2,n/a,0,7100.3,whole run with --record at 0b5f1ff after the power stage's inputs changed and the GDS was streamed again (same DEF as signoff-9); SIGNOFF PASS
 signoff-10,pcm_missbuf,signoff,90.3,n/a,11.3,n/a,0,11081.2,whole run with --record at 0b5f1ff after the power stage's inputs changed and the GDS was streamed again (same DEF as signoff-9); SIGNOFF PASS
 m8-1,pcm_top,signoff,n/a,n/a,n/a,n/a,0,88874.8,partial run (--only grid ir lvs drc slack electrical routing placement) on route-7 at 0b5f1ff; placement lvs drc grid electrical slack pass; routing power ir had not reported when the stop ended the run
-scan-1,pcm_top,final,75.1,0.0,9.5,0,0,88811.8,34 top clk scan chains at 5e536d2 (547 to 548 flops; every clk chain of the block 527 to 560); global route setup -95.6 ps and hold -10.4 ps before repair; slew repair placed 3 repeaters; 83515 cells
+scan-1,pcm_top,final,75.1,0.0,9.5,0,0,88811.8,34 top clk scan chains at a122443 (547 to 548 flops; every clk chain of the block 527 to 560); global route setup -95.6 ps and hold -10.4 ps before repair; slew repair placed 3 repeaters; 83515 cells
 scan-1-checks,pcm_top,signoff,n/a,n/a,n/a,n/a,n/a,88811.8,partial run (--only lock design bench structure equiv) on scan-1; all five pass; own scan shift (74 chains of 23 to 560 flops) and four-state checks pass; no timing or layout check run
-rebuilt-1,pcm_top,signoff,n/a,n/a,n/a,n/a,n/a,n/a,partial run (--only rebuilt) at 743f1e1: the four sensor views equal their generator's; a changed LEF width and SS enable setup fail it
-faults-1,pcm_slice,signoff,n/a,n/a,n/a,n/a,n/a,n/a,partial run (--only faults) at 6337c4b on the branch build: scan_enable_cut caught (chains do not shift) in 131 s
-faults-1,pcm_missbuf,signoff,n/a,n/a,n/a,n/a,n/a,n/a,partial run (--only faults) at f63a282 on the branch build: descriptor_sram_off_edge caught in 12 s
-faults-1,pcm_top,signoff,n/a,n/a,n/a,n/a,n/a,n/a,partial run (--only faults) at bb2f33a on the branch build: four entries caught in 315 s; with the release mark taken off all five in 1019 s
+rebuilt-1,pcm_top,signoff,n/a,n/a,n/a,n/a,n/a,n/a,partial run (--only rebuilt) at d151751: the four sensor views equal their generator's; a changed LEF width and SS enable setup fail it
+faults-1,pcm_slice,signoff,n/a,n/a,n/a,n/a,n/a,n/a,partial run (--only faults) at 81c2ed0 on the branch build: scan_enable_cut caught (chains do not shift) in 131 s
+faults-1,pcm_missbuf,signoff,n/a,n/a,n/a,n/a,n/a,n/a,partial run (--only faults) at 8ff8163 on the branch build: descriptor_sram_off_edge caught in 12 s
+faults-1,pcm_top,signoff,n/a,n/a,n/a,n/a,n/a,n/a,partial run (--only faults) at f542185 on the branch build: four entries caught in 315 s; with the release mark taken off all five in 1019 s
