@@ -5,6 +5,7 @@ set timing_corners {SS FF}
 source flow/load.tcl
 read_db $layout_dir/detail_place.odb
 source flow/constraints.tcl
+source flow/hold.tcl
 
 set block [ord::get_db_block]
 
@@ -228,7 +229,7 @@ if {[info exists sensor_enable_pin]} {
 # Repair slews, then setup, then hold at both corners
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 detailed_placement
 optimize_mirroring
 if {[catch {check_placement -verbose} message]} {

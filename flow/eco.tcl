@@ -8,6 +8,7 @@ set ::clock_tree_built 1
 source flow/constraints.tcl
 set_propagated_clock [all_clocks]
 source flow/report_timing.tcl
+source flow/hold.tcl
 
 # Time the routed wires
 read_spef $layout_dir/route.spef
@@ -159,7 +160,7 @@ puts "eco: [dict size $slew_nets] nets over $slew_target ps of slew, $slew_repea
 # Mend only the endpoints that miss hold, aiming them past the margin. The
 # route stage has padded the rest, and a repair to the margin itself spent
 # 3,482 buffers on endpoints a hundredth of a picosecond short of it.
-repair_timing -hold -hold_margin 0 -hold_beyond $hold_margin
+repair_hold -hold_margin 0 -hold_beyond $hold_margin
 detailed_placement
 global_route -end_incremental
 

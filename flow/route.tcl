@@ -8,6 +8,7 @@ set ::clock_tree_built 1
 source flow/constraints.tcl
 set_propagated_clock [all_clocks]
 source flow/report_timing.tcl
+source flow/hold.tcl
 
 # Route globally. The router stops with an error on overflow.
 global_route -congestion_report_file $layout_dir/congestion.rpt -verbose
@@ -23,7 +24,7 @@ if {![info exists block_levels]} {
   repair_design
 }
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -47,7 +48,7 @@ write_spef $spef
 read_spef $spef
 report_stage_timing detail_route
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 set drc_report $layout_dir/route_drc.rpt
