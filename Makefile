@@ -7,7 +7,7 @@ SIGNOFF_CORES ?= 4
 # Installed open flow, for the kit's views
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all lint bench model model-faults early signoff-quick signoff ci-function ci-flow picture handoff
+.PHONY: all lint bench model model-faults early signoff-quick signoff ci-function ci-flow picture handoff cell-classes
 
 all: $(addprefix place-,$(LEVELS))
 
@@ -85,6 +85,13 @@ ci-flow:
 	$(MAKE) check-floorplan-pcm_slice
 	$(MAKE) equivalence-pcm_slice EQ_NETLIST=build/pcm_slice/layout/detail_place.v
 	$(MAKE) early
+
+# Cells of every level by the step that added them, from the synthesized
+# netlist, the placed DEF and the final layout (CELL_BUILD names another
+# build folder)
+CELL_BUILD ?= build
+cell-classes:
+	python3 scripts/cell_classes.py --build $(CELL_BUILD) $(LEVELS)
 
 # Layout picture of the routed top level, committed as doc/layout.png
 picture: build/pcm_top/final/pcm_top.def build/pcm_slice/final/pcm_slice.lef build/pcm_missbuf/final/pcm_missbuf.lef \
