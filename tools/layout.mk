@@ -21,8 +21,8 @@ LAYOUT_scan := flow/scan_replace.tcl flow/scan_cells.tcl
 LAYOUT_power := flow/power.tcl
 LAYOUT_global_place := flow/global_place.tcl flow/scan_stitch.tcl flow/top_regions.tcl
 LAYOUT_detail_place := flow/detail_place.tcl
-LAYOUT_clock_tree := flow/clock_tree.tcl flow/report_timing.tcl
-LAYOUT_route := flow/route.tcl flow/report_timing.tcl
+LAYOUT_clock_tree := flow/clock_tree.tcl flow/report_timing.tcl flow/hold.tcl
+LAYOUT_route := flow/route.tcl flow/report_timing.tcl flow/hold.tcl
 LAYOUT_final := flow/finish.tcl flow/report_timing.tcl
 LAYOUT_abstract := flow/abstract.tcl
 
@@ -52,7 +52,7 @@ LAYOUT_power_pcm_top := flow/top_power.tcl signoff/pcm_top.bumps.toml
 
 # The top repairs the last misses on its routed layout before it writes
 # the final views
-LAYOUT_final_pcm_top := flow/eco.tcl
+LAYOUT_final_pcm_top := flow/eco.tcl flow/hold.tcl
 LAYOUT_SCRIPT_final_pcm_top := eco
 
 # Options of the tree builder: its skew bound (ps), which also keeps it
@@ -131,7 +131,7 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_gds,$(level))))
 
 # Targets by level
 define layout_level
-.PHONY: floorplan-$(1) global-place-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) abstract-$(1) check-floorplan-$(1)
+.PHONY: floorplan-$(1) global-place-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) abstract-$(1) check-floorplan-$(1) corner-slack-$(1)
 floorplan-$(1): $(LAYOUT_BUILD)/$(1)/layout/floorplan.odb
 global-place-$(1): $(LAYOUT_BUILD)/$(1)/layout/global_place.odb
 place-$(1): $(LAYOUT_BUILD)/$(1)/layout/detail_place.odb
@@ -148,6 +148,14 @@ check-floorplan-$(1): $(if $(CHECK_DEF),$(LAYOUT_BUILD)/$(1)/layout/power.odb,$(
 	  $(LAYOUT_CHECKER) scripts/check_floorplan.tcl
 	LEVEL=$(1) CHECK_STAGE=placed START_DEF= CHECK_DEF=$$(or $$(CHECK_DEF),$(LAYOUT_BUILD)/$(1)/layout/detail_place.def) \
 	  $(LAYOUT_CHECKER) scripts/check_floorplan.tcl
+
+# Time the final layout at each corner in a session of its own, as
+# sign-off does, on the layout as it stands
+corner-slack-$(1):
+	@$(foreach corner,SS FF,LEVEL=$(1) CORNER=$(corner) $(LAYOUT_ROUTER) scripts/corner_slack.tcl \
+	  > $(LAYOUT_BUILD)/$(1)/layout/corner_slack_$(corner).log 2>&1 \
+	  || { tail -20 $(LAYOUT_BUILD)/$(1)/layout/corner_slack_$(corner).log; exit 1; }; \
+	  grep -E '^(corner slack|FAIL)' $(LAYOUT_BUILD)/$(1)/layout/corner_slack_$(corner).log;)
 endef
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
