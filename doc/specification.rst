@@ -98,6 +98,46 @@ The top's count hardly depends on the entries and is the latest one, at 32. Of
 the 35 SRAM macros, 28 are in the slices, six in the miss buffer and one in the
 top.
 
+Cells added by the layout
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The planned sizes count synthesized cells, while the cell target counts every
+cell of the final layouts, taps and fill excepted. The layout adds port
+buffers, the scan enable trees, clock trees, hold cells and the buffers and
+rebuilt logic of slew and setup repair. ``make cell-classes`` sorts the cells
+of each level by the names that the flow gives the instances it adds, and
+counts any cell of no known class as such. The table gives its figures before
+the hold-delay cells were freed (runs route-4 for the partitions and route-7
+for the top) and after (run hold-4). The synthesized row counts the kit's
+cells of the synthesized netlist, without macros, and the kept row those of
+them still in the final layout.
+
+=========================  ======  ======  ======  ======  ======  ======
+class                      slice           miss buffer     top
+-------------------------  --------------  --------------  --------------
+\                          before  after   before  after   before  after
+=========================  ======  ======  ======  ======  ======  ======
+synthesized                15,675  15,675  15,954  15,954  38,040  38,040
+placed                     16,679  16,679  17,652  17,652  56,021  56,124
+synthesized, kept          15,413  15,413  15,696  15,692  37,927  37,899
+port buffers               81      81      638     638     666     663
+scan enable tree           341     341     683     683     1,365   1,365
+clock tree                 86      86      296     296     1,399   1,005
+clock balance              0       0       0       0       18      18
+hold cells                 1,170   921     6,288   5,695   25,432  24,464
+repeaters                  2       2       5       5       1,358   1,321
+setup repair               881     881     1,299   1,110   15,367  12,386
+tie cells                  8       8       1       1       69      69
+**final**                  17,982  17,733  24,906  24,120  83,601  79,190
+=========================  ======  ======  ======  ======  ======  ======
+
+The partitions' placements are the same before and after, so their changes
+come from hold repair alone. The top was placed again on the partitions' new
+views, and its tree and setup repair changed with it. The whole design then
+holds 4 x 17,733 + 24,120 + 79,190 = 174,242 cells against the 116,000 planned.
+Hold cells on scan links and the top's setup repair at placement are the
+largest additions (see Hold buffers).
+
 The RTL is SystemVerilog, one module in each file named after it, pipelined for
 1.0 GHz at SS (about 12 to 15 gate levels a cycle). It uses synchronous resets
 only, outside the reset synchronizers, and holds no system task, no
@@ -721,10 +761,14 @@ Hold buffers
 Every input of the fakeram and fakeregfile views needs 50 ps of hold at every
 corner. A ``BUFx2`` adds 13 to 20 ps at the FF corner, so about five buffers an
 input would be needed, while one hold-delay cell ``HB4xp67`` adds 35 to 50 ps.
-The hold-delay cells ``HB1xp67`` to ``HB4xp67`` are therefore allowed for hold
-repair, and the flow must exempt them from its bar on the weak ``xp`` sizes. The
-estimate below counts 1.5 cells an input. The single-port macros have no write
-mask, and the register file's mask is counted.
+Hold repair may therefore use the hold-delay cells ``HB1xp67`` to ``HB4xp67``
+(RVT), and no other step may: the flow lifts its bar on the ``xp`` sizes for
+each hold repair alone (``flow/hold.tcl``), so setup repair, port buffers and
+the clock tree never use them. At SS an ``HB4xp67`` takes about 114 ps, so
+hold repair still strings ``BUFx2`` and ``BUFx4`` where a path into an SRAM
+has little setup slack.
+
+The first estimate counted only the switching SRAM inputs, 1.5 cells each:
 
 ===========  =======================  =================  =====================
 level        switching SRAM inputs    with five buffers  with hold-delay cells
@@ -734,11 +778,31 @@ miss buffer  4 x 138 + 74 + 44 = 670  3,350              1,010
 top          142                      710                210
 ===========  =======================  =================  =====================
 
-The top's estimate of 18,000 cells includes its hold cells. Synthesized and
-placed cell counts are reported separately. In the first routed miss buffer the
-hold repair still used chains of ``BUFx2``, because the flow's bar on the ``xp``
-sizes also covered the hold-delay cells, and the cell count grew from 17,650
-placed to 28,902, far above the estimate.
+The routed levels hold far more hold cells, because two other kinds of
+endpoint take most of them. The flow leaves ``scan_en`` free so that every scan
+link from one flop to the next is timed for hold, and most links meet hold by
+5 to 10 ps at FF before repair, within the 10 ps that a partition keeps in hand
+for flat timing, so each such link gets one cell. The registers behind the
+input ports take the rest, because the port budget allows a minimum delay of 0
+outside. The table gives the final hold cells of run hold-4 by the pins that
+their chains end on, as ``make cell-classes`` traces them:
+
+===========  ===========  ===========  ==============  ==========  ======
+level        SRAM inputs  scan inputs  register data   other pins  total
+                                       inputs
+===========  ===========  ===========  ==============  ==========  ======
+slice        257          69           160             435         921
+miss buffer  932          3,505        1,190           68          5,695
+top          89           21,039       2,333           1,003       24,464
+===========  ===========  ===========  ==============  ==========  ======
+
+The estimate for the SRAM inputs holds (932 cells in the miss buffer against
+1,010), but the miss buffer's hold cells number 5,695, and 96% of them are
+hold-delay cells. Other pins are mainly gates whose outputs lead to SRAM
+inputs or registers, and at the top also output ports. On the same placement
+the hold-delay cells took the miss buffer from 6,288 hold cells to 5,695 and
+the slice from 1,170 to 921 (runs route-4 and hold-4). Setup at SS fell from
++79.3 to +70.7 ps in the miss buffer and from +102.3 to +98.2 ps in the slice.
 
 Clock tree
 ~~~~~~~~~~
@@ -1094,7 +1158,7 @@ SLVT share of cells                    35% at most            3.2%, 1.1% and 0.6
 utilization at the start of placement  53%                    52.9% slice, 52.9% miss buffer        ``make floorplan-LEVEL``
 cells, placed                          \-                     16,670 slice, 17,650 miss buffer      ``make place-LEVEL``
 setup slack at SS, placed              0 ps                   +53.0 ps slice, +51.1 ps miss buffer  ``make place-LEVEL``
-cells, routed with hold repair         \-                     17,973 slice, 24,904 miss buffer      ``make final-LEVEL``
+cells, routed with hold repair         \-                     17,724 slice, 24,118 miss buffer      ``make final-LEVEL`` (hold-4)
 setup slack at SS, routed              0 ps                   +123 ps slice, +90 ps miss buffer,    whole sign-off of each level
                                                               +32 ps top
 die                                    2:1                    580.64 x 290.32 um, fixed at freeze   ``flow/settings.tcl``
