@@ -99,6 +99,12 @@ specification (Levels and units, Hold buffers).
 Not checked
 -----------
 
-The miss buffer's whole sign-off on hold-4 is signoff-11. The slice's and the
-top's were not run on hold-4, and nor was flat timing, which reads the
-sign-off runs. Each variant was placed once, with one seed.
+The miss buffer's whole sign-off on hold-4 (signoff-11, without
+``--record``) had passed lock, placement, size, structure, design, grid, lvs,
+equiv, routing, crossings, rtl, power, electrical, parasitics, corners, slack
+and bench after 33 minutes, with setup +86.8 ps and hold +36.4 ps at SS and
+hold +12.0 ps at FF. Its ir, drc, macros, coverage, mutants, gatesim, levels,
+goals, faults and record checks had not reported, and record compares with
+``runs/signoff.csv``, which still holds route-4's figures. The slice's and
+the top's sign-off were not run on hold-4, and nor was flat timing, which
+reads the sign-off runs. Each variant was placed once, with one seed.
