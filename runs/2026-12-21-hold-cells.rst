@@ -4,7 +4,7 @@ Hold-delay cells and the cells that layout adds
 This record covers the hold-delay cells in hold repair, a fuller scan enable
 tree that was tried and not kept, a smaller hold margin tried in the miss
 buffer, and the count of every level's cells by class (runs hold-1 to hold-4
-and signoff-11 in ``runs/runs.csv``).
+and hold-4-signoff in ``runs/runs.csv``).
 
 Hold-delay cells
 ----------------
@@ -99,7 +99,7 @@ specification (Levels and units, Hold buffers).
 Not checked
 -----------
 
-The miss buffer's whole sign-off on hold-4 (signoff-11, without
+The miss buffer's whole sign-off on hold-4 (hold-4-signoff, without
 ``--record``) had passed lock, placement, size, structure, design, grid, lvs,
 equiv, routing, crossings, rtl, power, electrical, parasitics, corners, slack
 and bench after 33 minutes, with setup +86.8 ps and hold +36.4 ps at SS and

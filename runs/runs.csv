@@ -76,7 +76,7 @@ faults-1,pcm_top,signoff,n/a,n/a,n/a,n/a,n/a,n/a,partial run (--only faults) at 
 hold-1,pcm_missbuf,final,24.0,0.0,12.7,0,0,11089.8,trial: hold-delay cells freed for hold repair and a scan enable tree of full leaves (418 buffers); 8208 hold cells; 26411 cells; not kept
 hold-2,pcm_missbuf,final,52.9,0.0,10.1,0,0,11308.1,trial: scan enable tree of full leaves with the hold-delay cells barred; tree stage hold repair stopped at its buffer limit (RSZ-0508); 10084 hold cells; 28287 cells
 hold-3,pcm_missbuf,final,27.4,0.0,11.0,0,0,11035.1,trial: as hold-1 with a 6 ps hold margin; 7237 hold cells; 25444 cells; not kept
-hold-4,pcm_slice,final,98.2,0.0,13.2,0,0,7062.0,at 0d7c688: hold-delay cells freed for hold repair alone; same placement as route-4; 921 hold cells; 17733 cells; FF hold 13.0 ps alone
-hold-4,pcm_missbuf,final,70.7,0.0,13.0,0,0,10921.8,at 0d7c688: hold-delay cells freed for hold repair alone; same placement as route-4; 5695 hold cells (5499 hold-delay); 24120 cells
-hold-4,pcm_top,final,52.5,0.0,15.1,0,0,87868.4,at 0d7c688 on the partitions' hold-4 views; placed anew; 24464 hold cells (21039 on scan inputs); 79190 cells; SS alone setup 48.9 ps
-signoff-11,pcm_missbuf,signoff,86.8,n/a,12.0,n/a,n/a,10921.8,whole run on hold-4 at ae0446c without --record; lock placement size structure design grid lvs equiv routing crossings rtl power electrical parasitics corners slack bench passed (hold +36.4 ps SS and +12.0 ps FF); ir drc macros coverage mutants gatesim levels goals faults record had not reported after 33 minutes
+hold-4,pcm_slice,final,98.2,0.0,13.2,0,0,7062.0,at ec05f6a: hold-delay cells freed for hold repair alone; same placement as route-4; 921 hold cells; 17733 cells; FF hold 13.0 ps alone
+hold-4,pcm_missbuf,final,70.7,0.0,13.0,0,0,10921.8,at ec05f6a: hold-delay cells freed for hold repair alone; same placement as route-4; 5695 hold cells (5499 hold-delay); 24120 cells
+hold-4,pcm_top,final,52.5,0.0,15.1,0,0,87868.4,at ec05f6a on the partitions' hold-4 views; placed anew; 24464 hold cells (21039 on scan inputs); 79190 cells; SS alone setup 48.9 ps
+hold-4-signoff,pcm_missbuf,signoff,86.8,n/a,12.0,n/a,n/a,10921.8,whole run on hold-4 at c60e0ff without --record; lock placement size structure design grid lvs equiv routing crossings rtl power electrical parasitics corners slack bench passed (hold +36.4 ps SS and +12.0 ps FF); ir drc macros coverage mutants gatesim levels goals faults record had not reported after 33 minutes
