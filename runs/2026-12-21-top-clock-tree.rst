@@ -13,14 +13,14 @@ Flat timing in the functional mode on route-8 (the same layout as route-7),
 with the top's parasitics from the partial sign-off run m8-1 and the
 partitions' from signoff-10:
 
-==========  ======  ==================  ==================  ============
+==========  ======  ==================  ===================  ============
 clock       corner  flops of the top    flops of partitions  skew, worst
-==========  ======  ==================  ==================  ============
-clk         SS      675.7 to 714.0 ps   698.0 to 728.7 ps   38.3 ps top
-clk         FF      425.7 to 446.6 ps   435.6 to 452.9 ps   20.9 ps top
-hclk        SS      63.0 to 64.0 ps     none                1.0 ps
-clk_sensor  SS      683.5 to 697.4 ps   none                13.9 ps
-==========  ======  ==================  ==================  ============
+==========  ======  ==================  ===================  ============
+clk         SS      675.7 to 714.0 ps   698.0 to 728.7 ps    38.3 ps top
+clk         FF      425.7 to 446.6 ps   435.6 to 452.9 ps    20.9 ps top
+hclk        SS      63.0 to 64.0 ps     none                 1.0 ps
+clk_sensor  SS      683.5 to 697.4 ps   none                 13.9 ps
+==========  ======  ==================  ===================  ============
 
 Skew meets the budget everywhere. Insertion does not: ``clk`` reaches flops
 after up to 729 ps at SS and 453 ps at FF, and ``clk_sensor`` after 697 ps.
