@@ -493,10 +493,13 @@ edge  register
 ====  ======================================================
 
 The hit latency is therefore 9, which leaves one edge of the bound free. A bus
-stage on the hit path would use it up. Read data accepted on the east edge at
-edge 0 passes the east port register (edge 0), one bus stage (edge 1) and the
-completion port register (edge 2), so ``cxl_cpl_valid`` is high from edge 2 on
-when the completion port is free.
+stage on the hit path would use it up. An installation delays a hit behind it
+by one edge at most, either by taking stage 1 or by closing the hit's bank for
+its row write, because it waits only for a row write to its own bank. Such a
+hit, with no other request in its way, still leaves at edge 10. Read data
+accepted on the east edge at edge 0 passes the east port register (edge 0), one
+bus stage (edge 1) and the completion port register (edge 2), so
+``cxl_cpl_valid`` is high from edge 2 on when the completion port is free.
 
 The completion port carries one completion a cycle. In the sustained workload
 (one request a cycle, two reads to one write) that is exactly its capacity, so
@@ -1129,6 +1132,14 @@ RTL keeps the first ten as the sections above state:
 Each counterexample of a broken variant is written as a directed testbench case,
 and the cases already played from ``tests/cases/`` are listed in
 ``tests/cases/cases.list``.
+
+Other cases in that list check rules that the models leave out. The case
+``installation_beside_row_write`` ends a replay at each cycle around a row write
+to the other bank, with a hit four cycles behind that write, and checks that the
+hit leaves the east edge within 10 edges. The case ``lines_beside_replay``
+appends writes to one list, one every second cycle, while a list of 64 writes
+replays, and checks that their completions stay within four cycles of each
+other.
 
 Measured results
 ~~~~~~~~~~~~~~~~

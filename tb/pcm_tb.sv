@@ -579,9 +579,10 @@ module pcm_tb;
     end
   endtask
 
-  // East-edge cycles of the DRAM commands for watched pages
+  // East-edge cycles of the DRAM commands and west-edge cycles of the completions for watched pages
   bit     watching[bit [PAGE_BITS-1:0]];
   longint watched_cycles[bit [PAGE_BITS-1:0]][$];
+  longint watched_completions[bit [PAGE_BITS-1:0]][$];
 
   always @(posedge clk) begin
     bit [PAGE_BITS-1:0] page;
@@ -589,6 +590,12 @@ module pcm_tb;
       page = records[int'(dram_cmd_tag[15:0])].address[ADDR_BITS-1:6];
       if (watching.exists(page)) begin
         watched_cycles[page].push_back(cycle);
+      end
+    end
+    if (cxl_cpl_valid && cxl_cpl_ready && !core_in_reset && records.exists(int'(cxl_cpl_tag))) begin
+      page = records[int'(cxl_cpl_tag)].address[ADDR_BITS-1:6];
+      if (watching.exists(page)) begin
+        watched_completions[page].push_back(cycle);
       end
     end
   end
@@ -633,6 +640,49 @@ module pcm_tb;
     if (widest > gap) begin
       report_error($sformatf("%s: DRAM commands for %s %0d cycles apart, at most %0d expected", what, page_text(page),
                              widest, gap));
+    end
+  endtask
+
+  // While a list replays, lines for other lists still reach the miss buffer, so their writes keep completing
+  task automatic expect_completion_gap(bit [PAGE_BITS-1:0] page, int gap, string what);
+    longint widest = 0;
+    if (!watched_completions.exists(page) || watched_completions[page].size() < 2) begin
+      report_error($sformatf("%s: fewer than two completions for %s", what, page_text(page)));
+      return;
+    end
+    for (int i = 1; i < watched_completions[page].size(); i++) begin
+      if (watched_completions[page][i] - watched_completions[page][i - 1] > widest) begin
+        widest = watched_completions[page][i] - watched_completions[page][i - 1];
+      end
+    end
+    note($sformatf("%s: %0d completions for %s at most %0d cycles apart", what, watched_completions[page].size(),
+                   page_text(page), widest));
+    if (widest > gap) begin
+      report_error($sformatf("%s: completions for %s %0d cycles apart, at most %0d expected", what, page_text(page),
+                             widest, gap));
+    end
+  endtask
+
+  // Hit latency of the latest request to a page
+  task automatic expect_latency(bit [PAGE_BITS-1:0] page, int limit, string what);
+    int latest = -1;
+    int latency;
+    foreach (records[tag]) begin
+      if (records[tag].address[ADDR_BITS-1:6] == page &&
+          (latest < 0 || records[tag].accept_cycle > records[latest].accept_cycle)) begin
+        latest = tag;
+      end
+    end
+    if (latest < 0 || records[latest].east_cycle < 0) begin
+      report_error($sformatf("%s: no DRAM command seen for the latest request to %s", what, page_text(page)));
+      return;
+    end
+    latency = int'(records[latest].east_cycle - records[latest].accept_cycle);
+    note($sformatf("%s: hit to %s accepted in cycle %0d left the east edge after %0d cycles", what, page_text(page),
+                   records[latest].accept_cycle, latency));
+    if (latency > limit) begin
+      report_error($sformatf("%s: hit to %s took %0d cycles, at most %0d expected", what, page_text(page), latency,
+                             limit));
     end
   endtask
 
@@ -1824,6 +1874,8 @@ module pcm_tb;
   //   watch PAGE                                 record the cycles of the DRAM commands for the page from now on
   //   expect_span PAGE COUNT CYCLES              the page's first COUNT DRAM commands left within CYCLES cycles
   //   expect_gap PAGE CYCLES                     no two of the page's DRAM commands more than CYCLES cycles apart
+  //   expect_completion_gap PAGE CYCLES          the same for the page's completions on the west edge
+  //   expect_latency PAGE CYCLES                 the page's latest request left the east edge within CYCLES cycles
   //   flash_latency MIN [MAX], dram_latency MIN [MAX]
   // Lines starting with # are comments. Every case ends with a drain.
   task automatic run_case_file(string path);
@@ -1878,7 +1930,7 @@ module pcm_tb;
         page = make_page(slice, set, tag);
       end else if (command inside {"read", "write", "hold", "release", "wait_fetch", "wait_evict", "expect_fetches",
                                    "expect_evictions", "expect_fetch", "expect_eviction", "watch", "expect_span",
-                                   "expect_gap"}) begin
+                                   "expect_gap", "expect_completion_gap", "expect_latency"}) begin
         report_error($sformatf("%s:%0d: %s needs a page as slice.set.tag", path, line_number, command));
         continue;
       end
@@ -1899,9 +1951,12 @@ module pcm_tb;
         "watch": begin
           watching[page] = 1;
           watched_cycles[page] = {};
+          watched_completions[page] = {};
         end
         "expect_span": expect_span(page, number, count, $sformatf("%s:%0d", path, line_number));
         "expect_gap": expect_gap(page, number, $sformatf("%s:%0d", path, line_number));
+        "expect_completion_gap": expect_completion_gap(page, number, $sformatf("%s:%0d", path, line_number));
+        "expect_latency": expect_latency(page, number, $sformatf("%s:%0d", path, line_number));
         "expect_fetch": expect_flash(0, page, number, count, $sformatf("%s:%0d", path, line_number));
         "expect_eviction": expect_flash(1, page, number, count < 0 ? MSHR_ENTRIES + count : count,
                                         $sformatf("%s:%0d", path, line_number));
@@ -1942,6 +1997,7 @@ module pcm_tb;
     $fclose(file);
     watching.delete();
     watched_cycles.delete();
+    watched_completions.delete();
     flash_hold.delete();
     dram_stall = 0;
     flash_stall = 0;
