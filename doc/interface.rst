@@ -221,9 +221,10 @@ SENSOR and STALE_COUNT read 0.
 Bits that the table does not name read zero and ignore writes. A read of CONTROL
 or OT_THRESHOLD returns the last value written, at once. A write to them reaches
 the core within 12 cycles of ``hclk``. A read of a core value returns a copy at
-most 16 cycles of ``hclk`` old. STATUS.OT_ALARM is the result of the latest
-comparison, whatever ALARM_ENABLE, and STATUS.CORE_RESET follows the core
-through a two-flop synchronizer. While CORE_RESET reads 1, OT_ALARM,
+most 16 cycles of ``hclk`` old, so both codes of a SENSOR read come from one
+reading. STATUS.OT_ALARM is the result of the latest comparison, whatever
+ALARM_ENABLE, and STATUS.CORE_RESET follows the core through a two-flop
+synchronizer. While CORE_RESET reads 1, OT_ALARM,
 SENSOR_VALID, SENSOR and STALE_COUNT read 0.
 
 STALE_COUNT counts both DRAM read data and flash completions, up to two a cycle,

@@ -1139,7 +1139,8 @@ to the other bank, with a hit four cycles behind that write, and checks that the
 hit leaves the east edge within 10 edges. The case ``lines_beside_replay``
 appends writes to one list, one every second cycle, while a list of 64 writes
 replays, and checks that their completions stay within four cycles of each
-other.
+other. The registers run reads SENSOR on every cycle of ``hclk`` while the
+readings change, and checks that each read holds both codes of one reading.
 
 Measured results
 ~~~~~~~~~~~~~~~~

@@ -1625,6 +1625,7 @@ module pcm_tb;
     sensor_stimulus_pkg::voltage_code = 32'h155;
     wait_register(REG_STATUS, 32'h4, 32'h4, "STATUS.SENSOR_VALID", 200);
     wait_register(REG_SENSOR, 32'h0155_0200, 32'h03ff_03ff, "SENSOR codes", 200);
+    sensor_reads_whole();
     expect_register(REG_STATUS, 32'h0, 32'h2, "STATUS.OT_ALARM below the threshold");
     if (ot_alarm) begin
       report_error("ot_alarm high below the threshold");
@@ -1686,6 +1687,60 @@ module pcm_tb;
     end
     wait_ready();
     sensor_stimulus_pkg::temperature_code = 0;
+  endtask
+
+  // Read SENSOR on every hclk cycle while the readings change. Each read is a copy of the core's value,
+  // so both codes come from one reading, and a temperature never arrives ahead of its voltage.
+  task automatic sensor_reads_whole();
+    localparam int READS = 240;
+    logic [31:0] readings[$];
+    ahb_request_t request;
+    int first = ahb_results.size() + ahb_queue.size();
+    int waited = 0;
+    int changes = 0;
+    logic [31:0] previous;
+    logic [31:0] value;
+
+    note("every SENSOR read holds both codes of one reading");
+    readings.push_back(32'h0155_0200);
+    request.write = 1'b0;
+    request.address = REG_SENSOR;
+    request.data = '0;
+    repeat (READS) begin
+      ahb_queue.push_back(request);
+    end
+    for (int step = 1; step <= 5; step++) begin
+      wait_cycles(170);
+      @(negedge clk);
+      sensor_stimulus_pkg::temperature_code = 32'h200 + step;
+      sensor_stimulus_pkg::voltage_code = 32'h155 + 3 * step;
+      readings.push_back({16'(32'h155 + 3 * step), 16'(32'h200 + step)});
+    end
+    while (ahb_results.size() < first + READS && waited < 4000) begin
+      @(posedge hclk);
+      waited++;
+    end
+    if (ahb_results.size() < first + READS) begin
+      report_error("the SENSOR reads did not finish");
+      return;
+    end
+    previous = readings[0];
+    for (int i = first; i < first + READS; i++) begin
+      value = ahb_results[i].data & 32'h03ff_03ff;
+      if (!(value inside {readings})) begin
+        report_error($sformatf("SENSOR read %0d returned %h, which no reading delivered", i - first, value));
+      end
+      if (value != previous) begin
+        changes++;
+      end
+      previous = value;
+    end
+    note($sformatf("%0d SENSOR reads, %0d changes of value", READS, changes));
+    if (changes < 2) begin
+      report_error($sformatf("SENSOR changed %0d times while the reads ran, at least 2 expected", changes));
+    end
+    sensor_stimulus_pkg::temperature_code = 32'h200;
+    sensor_stimulus_pkg::voltage_code = 32'h155;
   endtask
 
   task automatic wait_alarm(bit level, int limit = 4000);
