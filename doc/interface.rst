@@ -224,8 +224,8 @@ the core within 12 cycles of ``hclk``. A read of a core value returns a copy at
 most 16 cycles of ``hclk`` old, so both codes of a SENSOR read come from one
 reading. STATUS.OT_ALARM is the result of the latest comparison, whatever
 ALARM_ENABLE, and STATUS.CORE_RESET follows the core through a two-flop
-synchronizer. While CORE_RESET reads 1, OT_ALARM,
-SENSOR_VALID, SENSOR and STALE_COUNT read 0.
+synchronizer. While CORE_RESET reads 1, OT_ALARM, SENSOR_VALID, SENSOR and
+STALE_COUNT read 0.
 
 STALE_COUNT counts both DRAM read data and flash completions, up to two a cycle,
 from the end of each core reset. A write to it reads back as zero at once and

@@ -98,8 +98,8 @@ Open, each listed in `signoff/pending` with its figure:
   outline (`bump-edge-rows`)
 - the final total of 191,704 cells against the requirement's estimate of
   about 116,000 (`targets-cells`)
-- eight surviving mutants whose changes do not reach the ports
-  (`mutant-survivors`, `runs/2026-12-20-freeze-and-signoff.rst`)
+- six surviving mutants, none of which changes a port where the interface
+  gives it a meaning or a bound (`mutant-survivors`)
 
 ## Building
 
