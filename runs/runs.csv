@@ -80,3 +80,9 @@ hold-4,pcm_slice,final,98.2,0.0,13.2,0,0,7062.0,at ec05f6a: hold-delay cells fre
 hold-4,pcm_missbuf,final,70.7,0.0,13.0,0,0,10921.8,at ec05f6a: hold-delay cells freed for hold repair alone; same placement as route-4; 5695 hold cells (5499 hold-delay); 24120 cells
 hold-4,pcm_top,final,52.5,0.0,15.1,0,0,87868.4,at ec05f6a on the partitions' hold-4 views; placed anew; 24464 hold cells (21039 on scan inputs); 79190 cells; SS alone setup 48.9 ps
 hold-4-signoff,pcm_missbuf,signoff,86.8,n/a,12.0,n/a,n/a,10921.8,whole run on hold-4 at c60e0ff without --record; lock placement size structure design grid lvs equiv routing crossings rtl power electrical parasitics corners slack bench passed (hold +36.4 ps SS and +12.0 ps FF); ir drc macros coverage mutants gatesim levels goals faults record had not reported after 33 minutes
+route-8,pcm_top,final,13.7,0.0,12.9,0,0,88874.8,at b1f381d: the first and last bump rows pulled in to 8 um from the edges so that every pad lies inside the outline; grid and layout as route-7 (same slacks and 83530 cells)
+route-9,pcm_slice,final,98.2,0.0,13.2,0,0,7062.0,built at eeb6af0 (layout inputs as at 6691833) with the hold-delay cells and the 74 scan ports (package rebuilt every level); same placement and figures as hold-4; 17724 cells
+route-9,pcm_missbuf,final,70.7,0.0,13.0,0,0,10921.8,built at eeb6af0; same placement and figures as hold-4; 24118 cells
+route-9,pcm_top,final,52.1,0.0,12.9,0,0,n/a,built at eeb6af0: 34 clk scan chains and hold-delay cells; global route setup -119.0 ps and hold -18.7 ps before repair; 0 router and antenna violations; 78758 cells (23847 hold cells, 18668 of them on scan links)
+flat-9,pcm_top,flat,46.0,0.0,12.0,n/a,n/a,n/a,make check-pcm_top-flat-timing FLAT_SOURCE=final on route-9 (the flow's own extraction at every level, an estimate): func SS setup +46 ps and hold +32 ps; FF hold +13 ps; scan_shift FF hold +12 ps; worst SS path flash_cpl_valid to u_flash_queue.cpl_entry[1]
+faults-2,all,signoff,n/a,n/a,n/a,n/a,n/a,n/a,--only faults on route-9's build at 6691833: top 4 of 4 (259 s; the release-only entry not run), slice 1 of 1 (85 s), miss buffer 1 of 1 (13 s)
