@@ -86,3 +86,5 @@ route-9,pcm_missbuf,final,70.7,0.0,13.0,0,0,10921.8,built at eeb6af0; same place
 route-9,pcm_top,final,52.1,0.0,12.9,0,0,n/a,built at eeb6af0: 34 clk scan chains and hold-delay cells; global route setup -119.0 ps and hold -18.7 ps before repair; 0 router and antenna violations; 78758 cells (23847 hold cells, 18668 of them on scan links)
 flat-9,pcm_top,flat,46.0,0.0,12.0,n/a,n/a,n/a,make check-pcm_top-flat-timing FLAT_SOURCE=final on route-9 (the flow's own extraction at every level, an estimate): func SS setup +46 ps and hold +32 ps; FF hold +13 ps; scan_shift FF hold +12 ps; worst SS path flash_cpl_valid to u_flash_queue.cpl_entry[1]
 faults-2,all,signoff,n/a,n/a,n/a,n/a,n/a,n/a,--only faults on route-9's build at 6691833: top 4 of 4 (259 s; the release-only entry not run), slice 1 of 1 (85 s), miss buffer 1 of 1 (13 s)
+signoff-12,pcm_slice,signoff,107.3,n/a,13.0,n/a,0,7062.0,whole run with --record at b019851 on route-9 (hold-delay cells; same placement as route-4); SIGNOFF PASS (28 passed, faults 1 of 1); drop VDD 0.34% VSS 0.29%
+signoff-12,pcm_missbuf,signoff,86.8,n/a,12.0,n/a,0,10921.8,whole run with --record at b019851 on route-9 (hold-delay cells; same placement as route-4); SIGNOFF PASS (28 passed, faults 1 of 1); drop VDD 0.26% VSS 0.28%
