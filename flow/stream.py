@@ -126,7 +126,11 @@ def main():
     if errors:
         return 1
 
-    result.write(arguments.out)
+    # Write no time stamps, so that streaming the same layout again gives
+    # the same file, which sign-off's levels check compares by content
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    result.write(arguments.out, options)
     print(f"stream: {arguments.out} written, {result.cells()} cells")
     return 0
 
