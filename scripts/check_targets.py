@@ -284,6 +284,9 @@ def net_drops(report, level):
         raise ValueError(f"the sign-off report of {level} has no ir result")
     drops = {}
     for item in check["items"]:
+        # Items under pending/ say how the pending list stands, not a drop
+        if item.get("name", "").startswith("pending/"):
+            continue
         match = re.search(r"([0-9.]+)\s*%", item.get("text", ""))
         if not match:
             raise ValueError(f"unreadable ir item of {level}: {item.get('name')}: {item.get('text')}")

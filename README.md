@@ -13,28 +13,26 @@ ASAP7 for 1.0 GHz at the SS corner as three levels: `pcm_top`, `pcm_slice`
 
 ![Routed top level](doc/layout.png)
 
-**Status: RTL frozen; partitions signed off, top not signed off.** The RTL is
-frozen at commit `a342397`, and the die outline is fixed at 580.64 x 290.32 um
-(derived in `doc/specification.rst`, Die). On layouts rebuilt from committed
-files, the partitions read SIGNOFF PASS (signoff-9, and signoff-10 on their
-GDS streamed again), and the top's whole run (signoff-9, on route-6) ran to its
-end for the first time: 28 checks pass, routing, macros and levels among them,
-and ir fails on `VSS` alone (2.92% against 2.5%; `VDD` 2.43%).
-The committed flow now runs the top's M8 supply pairs through the bump rows
-(route-7), the fix for that drop: no router violation, flow setup +13.7 ps
-and hold +12.9 ps at SS, flat timing met with setup +2 ps at SS. Its partial
-sign-off (m8-1) passed placement, lvs, drc, grid, electrical and slack (42 of
-42 items); its routing, power and ir had not reported when the session's stop
-ended that run, so route-7's drop is not yet measured and its whole run is
-still to come.
-Sign-off figures below come from signoff-9 at commit `c155ead`, on the layouts
-of route-4 and route-6 that the flow of `a905e8e` builds, with the drop
-analysis fed along the bump pads since `40ecfcd`; the testbench figures from the RTL of `a342397` and the
-cases of `d6db710`.
+**Status: partitions signed off at the current commit; top not signed off.**
+The RTL was frozen at commit `a342397`, and the die outline is fixed at
+580.64 x 290.32 um (derived in `doc/specification.rst`, Die). One RTL change
+followed, with a design review as its reason: the top now has 34 `clk` scan
+chains (74 scan ports in all), so that every `clk` chain of the block holds 527
+to 560 flops (`a122443`). The flow now lets hold repair alone use the kit's
+hold-delay cells, as the specification asks (`fac1690`).
+
+On the layouts of this commit (route-9), `pcm_slice` and `pcm_missbuf` read
+SIGNOFF PASS (signoff-12). The top of this commit is built and checked by the
+flow and the own scripts (setup +52.1 ps and hold +12.9 ps in the flow, flat
+timing with the flow's extraction +46 ps at SS, every scan chain and the
+four-state run pass), but its whole sign-off run, which takes about three and
+a half hours here, has not been run on it.
+
+@TOPRUN@
 
 For chip integration, `doc/integration.rst` gives the neighbours' contracts,
 the port and clock budgets, the bump sites, the physical checks and the
-hand-off views.
+hand-off views (`make handoff`). Release 1.0 has not been made.
 
 ## Targets and results
 
