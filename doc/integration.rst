@@ -397,22 +397,20 @@ IR drop
 ~~~~~~~
 
 A partition's grid hangs from the top's, so their drops add. The
-specification's IR drop section shares the limits out as follows, and the last
-measured figures are those of signoff-9, whose top layout (route-6) had the M8
-pairs between the bump rows and the edge rows 5.16 um inside the outline. The
-drop of the current layout (route-8) has not yet been measured, and its whole
-sign-off run will replace these figures.
+specification's IR drop section shares the limits out as follows. The top's
+figures are those of signoff-11 on route-8, with the bump sites as described
+above, and the partitions' those of signoff-12.
 
 =================  ===============  ==============================================  ==================
 level and rail     limit            measured                                        run
 =================  ===============  ==============================================  ==================
-top, ``VDD``       2.5% (17.5 mV)   2.43%                                           signoff-9
-top, ``VSS``       2.5% (17.5 mV)   2.92% (fails)                                   signoff-9
-each partition     0.5% (3.5 mV)    0.34% slice, 0.28% miss buffer                  signoff-9
-core rails summed  3% (21 mV)       ``VSS`` 3.21% through a slice and 3.20%         ``make
-                                    through the miss buffer (fails)                 check-targets`` on
-                                                                                    signoff-9
-sensor rails       2% (14 mV)       0.31%                                           signoff-9
+top, ``VDD``       2.5% (17.5 mV)   1.39%                                           signoff-11
+top, ``VSS``       2.5% (17.5 mV)   1.33%                                           signoff-11
+each partition     0.5% (3.5 mV)    0.34% slice, 0.28% miss buffer                  signoff-12
+core rails summed  3% (21 mV)       1.73% at most (``VDD`` through a slice)         ``make
+                                                                                    check-targets`` on
+                                                                                    signoff-11
+sensor rails       2% (14 mV)       0.31%                                           signoff-11
 =================  ===============  ==============================================  ==================
 
 The sensor's 2% at 1.5 mA leaves 9.3 ohm for each of the two paths from bump to
@@ -563,28 +561,15 @@ These items stand open in ``signoff/pending``, under the keys given:
 ========================  ==========================================================================
 key                       item
 ========================  ==========================================================================
-``pcm_top:ir:drop/VSS``   The top's last whole run (signoff-9, on route-6) failed ir on ``VSS`` with
-                          2.92% (20.4 mV) at ``u_slice2``'s supply pins against 2.5%, because every
-                          bump's current ran 9.5 um along its thin M9 strap to M8 pairs that lay
-                          between the bump rows. ``VDD`` passed at 2.43%. The M8 pairs now run
-                          through the rows, and that layout's drop is not yet measured.
-``targets-ir``            Summed over the levels, ``VSS`` drops 3.21% through a slice and 3.20%
-                          through the miss buffer against 3% (``make check-targets`` on signoff-9).
-                          ``VDD`` and the sensor's rails (0.31%) meet their limits.
-``bump-edge-rows``        The first and last rows of core bump sites stood 5.16 um inside the south
-                          and north edges, so a 16 um pad there reached 2.84 um past the outline.
-                          They now stand 8 um inside, so every pad lies within it, and the drop
-                          with the rows there has not yet been analysed.
-``targets-cells``         The final layouts of all levels hold 191,704 cells, taps and fill
-                          excluded, against the requirement's estimate of about 116,000. Synthesis
-                          gives 116,735, and scan enable trees, port buffers, clock trees and hold
-                          buffers add the rest.
-``mutant-survivors``      Eight mutants survive the testbench (slice 108 and 109, miss buffer 7 and
-                          27, top 18, 94, 97 and 103). Each was traced to a change that does not
-                          reach the ports as the specification defines them. A test for slice
-                          108 would need an installation timing that the specification does not
-                          give.
+``targets-cells``         The final layouts of route-9 hold 173,881 cells, taps and fill excluded,
+                          against the requirement's estimate of about 116,000. Synthesis gives
+                          116,735. Hold cells (24,000 at the top, 18,668 of them on scan links)
+                          and the top's setup repair (12,500) add most of the rest.
+``mutant-survivors``      Six mutants survive the testbench (slice 109, miss buffer 7, top 18, 94,
+                          97 and 103). None changes a port where the interface gives it a meaning
+                          or a bound.
+``targets-clock-trees``   ``clk`` reaches the flops after up to 729 ps at SS on route-8 (592 ps on
+                          route-9, an estimate) against the specification's 500 ps.
 ========================  ==========================================================================
 
-The clock insertion above the specification's budget (728.7 ps at SS against
-500 ps, see `Clocks`_) is open as well, and ``make check-targets`` fails on it.
+The top of the current layouts (route-9) has not had its whole sign-off run.

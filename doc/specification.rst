@@ -892,20 +892,20 @@ same-rail spacing to about 1.1% on the 35 um grid. The sign-off runs showed it
 too low, since the current runs through thin M9 and M8 straps rather than a
 plane:
 
-==================================  ==========  ==========  ======================
+===================================  ==========  ==========  ======================
 layout and feed                      ``VDD``     ``VSS``     run
-==================================  ==========  ==========  ======================
+===================================  ==========  ==========  ======================
 M8 between the rows, a point a bump  3.18%       3.68%       signoff-8 (route-6)
 M8 between the rows, pads            2.43%       2.92%       signoff-9 (route-6)
-M8 through the rows, pads            not yet     not yet     route-7
-==================================  ==========  ==========  ======================
+M8 through the rows, pads            1.39%       1.33%       signoff-11 (route-8)
+===================================  ==========  ==========  ======================
 
 With the M8 pairs halfway between the rows, every bump's current ran 9.5 um
 along its M9 strap before it reached M8: at the 4.3 mA of the strongest strap
 current, about 2.4 ohm of M9 gives about 10 mV of the 20.4 mV at the slices'
-supply pins, where the drop is worst (a calculation, not a run). The M8 pairs
-now run through the rows (route-7), and that layout's drop has not yet been
-measured.
+supply pins, where the drop was worst (a calculation, not a run). With the M8
+pairs through the rows and the edge rows 8 um inside the outline, the worst
+drop moved to the clock buffers at the west edge, at 9.7 mV.
 
 Sensor supply
 ~~~~~~~~~~~~~
@@ -1171,12 +1171,12 @@ utilization at the start of placement  53%                    52.9% slice, 52.9%
 cells, placed                          \-                     16,670 slice, 17,650 miss buffer      ``make place-LEVEL``
 setup slack at SS, placed              0 ps                   +53.0 ps slice, +51.1 ps miss buffer  ``make place-LEVEL``
 cells, routed with hold repair         \-                     17,724 slice, 24,118 miss buffer      ``make final-LEVEL`` (hold-4)
-setup slack at SS, routed              0 ps                   +123 ps slice, +90 ps miss buffer,    whole sign-off of each level
-                                                              +32 ps top
+setup slack at SS, routed              0 ps                   +107 ps slice, +87 ps miss buffer,    signoff-12 (route-9), signoff-11
+                                                              +10 ps top                            (route-8, top)
 die                                    2:1                    580.64 x 290.32 um, fixed at freeze   ``flow/settings.tcl``
-static IR, top                         2.5%                   2.43% VDD, 2.92% VSS (fails)          signoff-9, route-6
-static IR, each partition              0.5%                   0.34% slice, 0.28% miss buffer        whole sign-off of each partition
-static IR, core rails summed           3%                     3.21% VSS through a slice (fails)     ``make check-targets``, signoff-9
-static IR, sensor rail                 2%                     0.31%                                 signoff-9
+static IR, top                         2.5%                   1.39% VDD, 1.33% VSS                  signoff-11, route-8
+static IR, each partition              0.5%                   0.34% slice, 0.28% miss buffer        signoff-12, route-9
+static IR, core rails summed           3%                     1.73% VDD through a slice             ``make check-targets``, signoff-11
+static IR, sensor rail                 2%                     0.31%                                 signoff-11
 SRAM power, highest                    3 mW                   1.333 mW (PLRU file), estimate        ``make check-targets``
 =====================================  =====================  ====================================  ==================================

@@ -88,3 +88,5 @@ flat-9,pcm_top,flat,46.0,0.0,12.0,n/a,n/a,n/a,make check-pcm_top-flat-timing FLA
 faults-2,all,signoff,n/a,n/a,n/a,n/a,n/a,n/a,--only faults on route-9's build at 6691833: top 4 of 4 (259 s; the release-only entry not run), slice 1 of 1 (85 s), miss buffer 1 of 1 (13 s)
 signoff-12,pcm_slice,signoff,107.3,n/a,13.0,n/a,0,7062.0,whole run with --record at b019851 on route-9 (hold-delay cells; same placement as route-4); SIGNOFF PASS (28 passed, faults 1 of 1); drop VDD 0.34% VSS 0.29%
 signoff-12,pcm_missbuf,signoff,86.8,n/a,12.0,n/a,0,10921.8,whole run with --record at b019851 on route-9 (hold-delay cells; same placement as route-4); SIGNOFF PASS (28 passed, faults 1 of 1); drop VDD 0.26% VSS 0.28%
+signoff-11,pcm_top,signoff,10.4,n/a,11.9,n/a,0,88874.8,whole run with --record at b1f381d on route-8 (edge bump rows inside the outline) in 4 h 16 min; SIGNOFF FAIL with 27 passed: ir fails only on the stale pending row pcm_top:ir:drop/VSS (drops VDD 1.39% VSS 1.33% sensor 0.31%) and levels because the partitions' GDS had been streamed again after signoff-10; routing lvs drc slack electrical macros power pass
+flat-11,pcm_top,flat,2.0,0.0,12.0,n/a,n/a,n/a,make check-pcm_top-flat-timing on signoff-11 with signoff-10's partitions: PASS func SS setup +2 ps hold +32 ps; FF hold +12 ps; clock offsets 22 ps SS and 8 ps FF
