@@ -31,17 +31,27 @@ signoff-quick:
 	    --out build/signoff/quick-$$level -j $(SIGNOFF_CORES) || exit 1; \
 	done
 
-# Whole sign-off: every level built to GDS, the command run on each level
-# in turn (partitions first, since the top reads their verdicts), then the
-# own checks that read these runs. One run at a time, for memory.
+# Whole sign-off: every level built to GDS, the command run on each level,
+# then the own checks that read these runs. The levels run side by side:
+# the top's levels check, which reads the partitions' verdicts, is decided
+# at the end of the top's run (over three hours), long after the
+# partitions' runs (about 40 minutes each). SIGNOFF_FLAGS adds options to
+# every run, such as --record or --release.
+SIGNOFF_CORES_pcm_slice ?= 3
+SIGNOFF_CORES_pcm_missbuf ?= 3
+SIGNOFF_CORES_pcm_top ?= 8
+SIGNOFF_FLAGS ?=
 signoff: $(addprefix final-,$(LEVELS)) views-sensor
 	signoff lock
+	@rm -f $(foreach level,$(LEVELS),build/signoff-$(level).status)
+	@$(foreach level,$(LEVELS),echo "signoff: $(level) started"; \
+	  { signoff run signoff/$(level).toml --out build/signoff/full-$(level) -j $(SIGNOFF_CORES_$(level)) $(SIGNOFF_FLAGS) \
+	      > build/signoff-$(level).log 2>&1; echo $$? > build/signoff-$(level).status; } & ) wait
 	@status=0; \
 	for level in $(LEVELS); do \
 	  echo "signoff: $$level"; \
-	  signoff run signoff/$$level.toml --out build/signoff/full-$$level -j $(SIGNOFF_CORES) \
-	    > build/signoff-$$level.log 2>&1 || status=1; \
 	  tail -n 2 build/signoff-$$level.log; \
+	  test "$$(cat build/signoff-$$level.status 2>/dev/null)" = 0 || status=1; \
 	done; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
