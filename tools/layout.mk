@@ -129,6 +129,24 @@ endef
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_gds,$(level))))
 
+# Constraints of each mode resolved on the final layout, with every port
+# budget naming its reference clock pin, for tools without the helper
+# procedures that the SDC sources
+LAYOUT_MODES := func scan_shift
+define layout_resolved_sdc
+$(LAYOUT_BUILD)/$(1)/final/$(1)_$(2)_resolved.sdc: $(LAYOUT_BUILD)/$(1)/layout/final.odb flow/resolve_sdc.tcl
+	@echo "layout: $(1) $(2) constraints resolved"
+	@LEVEL=$(1) SDC=$(LAYOUT_BUILD)/$(1)/synth/$(1)$(if $(filter func,$(2)),,_$(2)).sdc RESOLVED_SDC=$$@ \
+	  $(LAYOUT_ROUTER) flow/resolve_sdc.tcl > $(LAYOUT_BUILD)/$(1)/layout/resolve_$(2).log 2>&1 \
+	  || { grep -E 'FAIL|ERROR|Error' $(LAYOUT_BUILD)/$(1)/layout/resolve_$(2).log | tail -20; rm -f $$@; exit 1; }
+	@LEVEL=$(1) SDC=$(LAYOUT_BUILD)/$(1)/synth/$(1)$(if $(filter func,$(2)),,_$(2)).sdc RESOLVED_SDC=$$@ RESOLVED_COMPARE=1 \
+	  $(LAYOUT_ROUTER) flow/resolve_sdc.tcl > $(LAYOUT_BUILD)/$(1)/layout/resolve_$(2)_compare.log 2>&1 \
+	  || { grep -E 'FAIL|ERROR|Error' $(LAYOUT_BUILD)/$(1)/layout/resolve_$(2)_compare.log | tail -20; rm -f $$@; exit 1; }
+	@grep -h '^resolve' $(LAYOUT_BUILD)/$(1)/layout/resolve_$(2).log $(LAYOUT_BUILD)/$(1)/layout/resolve_$(2)_compare.log
+endef
+
+$(foreach level,$(LAYOUT_LEVELS),$(foreach mode,$(LAYOUT_MODES),$(eval $(call layout_resolved_sdc,$(level),$(mode)))))
+
 # Targets by level
 define layout_level
 .PHONY: floorplan-$(1) global-place-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) abstract-$(1) check-floorplan-$(1) corner-slack-$(1)
