@@ -127,8 +127,9 @@ $(1): $(3)
 	@cp $(2) $$@.part && mv $$@.part $$@
 endef
 
-# Take each level's views from its final layout, its abstract stage and the
-# SDC files that synthesis writes for the flow
+# Take each level's views from its final layout, its abstract stage, the
+# SDC files that synthesis writes for the flow and the same SDC files
+# resolved on the final layout
 $(foreach level,$(LEVELS), \
   $(eval $(call handoff_view,$(HANDOFF)/$(level)/$(level).gds,build/$(level)/final/$(level).gds,build/$(level)/final/$(level).gds,GDS of $(level))) \
   $(eval $(call handoff_view,$(HANDOFF)/$(level)/$(level).lef,build/$(level)/final/$(level).lef,build/$(level)/layout/abstract.odb,LEF of $(level))) \
@@ -137,7 +138,9 @@ $(foreach level,$(LEVELS), \
   $(eval $(call handoff_view,$(HANDOFF)/$(level)/$(level).v,build/$(level)/final/$(level).v,build/$(level)/layout/final.odb,netlist of $(level))) \
   $(eval $(call handoff_view,$(HANDOFF)/$(level)/$(level).spef,build/$(level)/final/$(level).spef,build/$(level)/layout/final.odb,SPEF of $(level))) \
   $(eval $(call handoff_view,$(HANDOFF)/$(level)/$(level)_func.sdc,build/$(level)/synth/$(level).sdc,build/$(level)/synth/$(level).v,func SDC of $(level))) \
-  $(eval $(call handoff_view,$(HANDOFF)/$(level)/$(level)_scan_shift.sdc,build/$(level)/synth/$(level)_scan_shift.sdc,build/$(level)/synth/$(level).v,scan_shift SDC of $(level))))
+  $(eval $(call handoff_view,$(HANDOFF)/$(level)/$(level)_scan_shift.sdc,build/$(level)/synth/$(level)_scan_shift.sdc,build/$(level)/synth/$(level).v,scan_shift SDC of $(level))) \
+  $(foreach mode,func scan_shift, \
+    $(eval $(call handoff_view,$(HANDOFF)/$(level)/$(level)_$(mode)_resolved.sdc,build/$(level)/final/$(level)_$(mode)_resolved.sdc,build/$(level)/final/$(level)_$(mode)_resolved.sdc,resolved $(mode) SDC of $(level)))))
 
 # Take the committed sensor views once they match their generator
 $(foreach view,$(HANDOFF_SENSOR_VIEWS), \

@@ -501,6 +501,9 @@ netlist         ``LEVEL/LEVEL.v``                             gate-level simulat
 SPEF            ``LEVEL/LEVEL.spef``                          flat timing, with the netlist
 SDC             ``LEVEL/LEVEL_func.sdc`` and                  the clocks, budgets and exceptions of the functional
                 ``LEVEL/LEVEL_scan_shift.sdc``                and scan shift modes
+resolved SDC    ``LEVEL/LEVEL_func_resolved.sdc`` and         the same constraints in plain SDC, each port budget
+                ``LEVEL/LEVEL_scan_shift_resolved.sdc``       naming its reference clock pin, for tools without
+                                                              the helper procedures
 sensor LEF      ``sensor/pcm_thermal_sensor.lef``             placing the sensor's black box
 sensor Liberty  ``sensor/pcm_thermal_sensor_SS.lib``,         timing the sensor
                 ``_TT.lib`` and ``_FF.lib``
@@ -536,7 +539,13 @@ Note these limits of the views:
 * The SDC files source the sign-off command's ``sdc.tcl`` for
   ``at_mean_arrival``, which counts each port budget from the registers' mean
   clock arrival. You must set ``::clock_tree_built`` to 1 before reading them
-  on a layout with its clock tree, as the flow does.
+  on a layout with its clock tree, as the flow does. If your tools lack that
+  file, read the resolved SDC instead. It is written on the final layout at
+  SS, where each budget takes the register clock pin that the helper chose
+  as its ``-reference_pin``, and the build times the level with both files
+  and fails unless the worst setup and hold slacks agree within 0.5 ps. A
+  new layout needs new resolved files, because the reference pins are
+  register clock pins of that layout.
 * The timing model leaves out exceptions that name a ``-to`` point. At the
   top those are the crossings' bounds, which end at synchronizers and
   registers inside the top. On the current final layout none of them lies on

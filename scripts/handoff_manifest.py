@@ -18,6 +18,8 @@ VIEWS = [
     (r"_FF\.lib$", "Liberty timing model, FF, 0.77 V, 0 C"),
     (r"\.v$", "Verilog netlist of the final layout"),
     (r"\.spef$", "SPEF of the routed wires"),
+    (r"_func_resolved\.sdc$", "SDC, functional mode, resolved on the final layout"),
+    (r"_scan_shift_resolved\.sdc$", "SDC, scan shift, resolved on the final layout"),
     (r"_func\.sdc$", "SDC, functional mode"),
     (r"_scan_shift\.sdc$", "SDC, scan shift"),
     (r"\.sv$", "behavioural model"),
