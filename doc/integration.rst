@@ -198,24 +198,23 @@ meets the top's (see the specification, Clock tree).
 
 The table gives the insertion delay from the block's clock port to the clock
 pins of its registers, in the functional mode. It was measured by the flat
-timing script (``make check-pcm_top-flat-timing``) on the top's layout route-8,
-with the top's parasitics from the partial sign-off run m8-1 and the
-partitions' from their whole runs (signoff-10). The figures are late arrivals
-with the constraints' 5% derate.
+timing script (``make check-pcm_top-flat-timing``) on the layouts of route-9,
+with every level's parasitics from its whole sign-off run (signoff-13, run
+flat-13). The figures are late arrivals with the constraints' 5% derate.
 
 ==============  ===============================  ===========================  ===========================
 clock           registers                        SS                           FF
 ==============  ===============================  ===========================  ===========================
-``clk``         flops of the top                 675.7 to 714.0 ps            425.7 to 446.6 ps
-                                                 (mean 699.4)                 (mean 437.4)
-``clk``         flops of ``u_missbuf``           698.0 to 717.1 ps            435.6 to 448.9 ps
-                                                 (mean 705.2)                 (mean 442.4)
-``clk``         flops of ``u_slice0`` to         710.4 to 728.7 ps            437.3 to 452.9 ps
-                ``u_slice3``                     (copy means 714.4 to 721.0)
-``clk``         SRAM clock pins                  up to 819.1 ps (estimate)    \-
-``clk``         clock divider register           205.0 ps                     \-
-``hclk``        flops of the AHB registers       63.0 to 64.0 ps              36.6 to 37.5 ps
-``clk_sensor``  flops of the sensor interface    683.5 to 697.4 ps            414.2 to 427.6 ps
+``clk``         flops of the top                 557.6 to 599.7 ps            345.4 to 384.4 ps
+                                                 (mean 581.7)                 (mean 365.4)
+``clk``         flops of ``u_missbuf``           585.9 to 605.7 ps            368.6 to 380.4 ps
+                                                 (mean 594.8)                 (mean 374.8)
+``clk``         flops of ``u_slice0`` to         591.6 to 611.4 ps            361.1 to 377.2 ps
+                ``u_slice3``                     (copy means 595.8 to 603.8)
+``clk``         SRAM clock pins                  up to 701.7 ps (estimate)    up to 417.0 ps (estimate)
+``clk``         clock divider register           278.4 ps                     186.6 ps
+``hclk``        flops of the AHB registers       62.2 to 63.2 ps              36.0 to 37.4 ps
+``clk_sensor``  flops of the sensor interface    703.9 to 721.9 ps            427.9 to 446.9 ps
 budget          every flop                       insertion 500 ps,            insertion 300 ps,
                                                  skew 50 ps a level           skew 30 ps a level
 ==============  ===============================  ===========================  ===========================
@@ -225,8 +224,8 @@ the clock port. The constraints' ``at_mean_arrival`` takes as reference the
 register clock pin whose arrival lies nearest the mean, at every corner. A
 budget of 400 ps on the west edge is therefore the time outside the block
 between the neighbour's register and the block's pin, against a clock edge that
-reaches the block's registers about 699 ps after it enters ``clk`` at SS and 437
-ps at FF. For ``hclk`` that is 63 to 64 ps at SS and about 37 ps at FF. The chip
+reaches the block's registers about 582 ps after it enters ``clk`` at SS and 365
+ps at FF. For ``hclk`` that is 62 to 63 ps at SS and about 37 ps at FF. The chip
 must account for this insertion when it times paths into and out of the block.
 Its ``clk`` tree should reach the block's ``clk`` pin earlier than the
 neighbours' registers by that mean, because any difference between the two
@@ -292,11 +291,10 @@ mode            clock            delay outside, in and out       driver         
 
 The minimum delay outside is 0, and the uncertainty and variation are those of
 the top. Every partition port is registered inside the partition. Flat timing
-across the levels holds the shares together: on route-7, with the parasitics of
-m8-1 and signoff-10, ``make check-pcm_top-flat-timing`` gave setup +2 ps and
-hold +32 ps at SS, and setup +193 ps and hold +12 ps at FF, in the functional
-mode. These rest on the typical-only SRAM views and are estimates. Route-8
-repeats route-7's layout.
+across the levels holds the shares together: on route-9, with the parasitics of
+signoff-13, ``make check-pcm_top-flat-timing`` gave setup +42 ps and hold +32
+ps at SS, and setup +214 ps and hold +12 ps at FF, in the functional mode
+(run flat-13). These rest on the typical-only SRAM views and are estimates.
 
 Sensor
 ------
@@ -398,19 +396,19 @@ IR drop
 
 A partition's grid hangs from the top's, so their drops add. The
 specification's IR drop section shares the limits out as follows. The top's
-figures are those of signoff-11 on route-8, with the bump sites as described
-above, and the partitions' those of signoff-12.
+figures are those of signoff-13 on route-9, with the bump sites as described
+above.
 
 =================  ===============  ==============================================  ==================
 level and rail     limit            measured                                        run
 =================  ===============  ==============================================  ==================
-top, ``VDD``       2.5% (17.5 mV)   1.39%                                           signoff-11
-top, ``VSS``       2.5% (17.5 mV)   1.33%                                           signoff-11
-each partition     0.5% (3.5 mV)    0.34% slice, 0.28% miss buffer                  signoff-12
-core rails summed  3% (21 mV)       1.73% at most (``VDD`` through a slice)         ``make
-                                                                                    check-targets`` on
-                                                                                    signoff-11
-sensor rails       2% (14 mV)       0.31%                                           signoff-11
+top, ``VDD``       2.5% (17.5 mV)   1.50%                                           signoff-13
+top, ``VSS``       2.5% (17.5 mV)   1.53%                                           signoff-13
+each partition     0.5% (3.5 mV)    0.34% slice, 0.28% miss buffer                  signoff-13
+core rails summed  3% (21 mV)       1.83% at most (``VDD`` or ``VSS`` through a     ``make
+                                    slice)                                          check-targets`` on
+                                                                                    signoff-13
+sensor rails       2% (14 mV)       0.31%                                           signoff-13
 =================  ===============  ==============================================  ==================
 
 The sensor's 2% at 1.5 mA leaves 9.3 ohm for each of the two paths from bump to
@@ -427,16 +425,11 @@ each copy placed as in the top's layout.
 =================  ===============================  ========================================
 level              drc and lvs                      run
 =================  ===============================  ========================================
-``pcm_slice``      pass                             signoff-9 and signoff-10, whole runs
-``pcm_missbuf``    pass                             signoff-9 and signoff-10, whole runs
-``pcm_top``        pass, drc 3 of 3 and lvs 7 of 7  signoff-9 on route-6, whole run
-                   items
-``pcm_top``        pass, drc 3 of 3 and lvs 7 of 7  m8-1 on route-7, partial run
+``pcm_slice``      pass                             signoff-13 and release-1 on route-9, whole runs
+``pcm_missbuf``    pass                             signoff-13 and release-1 on route-9, whole runs
+``pcm_top``        pass, drc 3 of 3 and lvs 7 of 7  signoff-13 on route-9, whole run
                    items
 =================  ===============================  ========================================
-
-Route-8 repeats route-7's layout, because moving the edge rows of bump sites
-changed no shape, and no sign-off run has yet read its GDS.
 
 ASAP7 has no sign-off decks, so drc runs the KLayout deck of the open flow's
 ASAP7 platform and fails on every rule that stock blocks do not break. Markers
@@ -577,8 +570,9 @@ key                       item
 ``mutant-survivors``      Six mutants survive the testbench (slice 109, miss buffer 7, top 18, 94,
                           97 and 103). None changes a port where the interface gives it a meaning
                           or a bound.
-``targets-clock-trees``   ``clk`` reaches the flops after up to 729 ps at SS on route-8 (592 ps on
-                          route-9, an estimate) against the specification's 500 ps.
+``targets-clock-trees``   ``clk`` reaches the flops after up to 611 ps at SS on route-9 (flat-13)
+                          against the specification's 500 ps, and 384 ps at FF against 300 ps.
 ========================  ==========================================================================
 
-The top of the current layouts (route-9) has not had its whole sign-off run.
+Every level of the layouts of route-9 passes its whole sign-off run
+(signoff-13). The top's release run has not been made.

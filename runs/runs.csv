@@ -90,3 +90,10 @@ signoff-12,pcm_slice,signoff,107.3,n/a,13.0,n/a,0,7062.0,whole run with --record
 signoff-12,pcm_missbuf,signoff,86.8,n/a,12.0,n/a,0,10921.8,whole run with --record at b019851 on route-9 (hold-delay cells; same placement as route-4); SIGNOFF PASS (28 passed, faults 1 of 1); drop VDD 0.26% VSS 0.28%
 signoff-11,pcm_top,signoff,10.4,n/a,11.9,n/a,0,88874.8,whole run with --record at b1f381d on route-8 (edge bump rows inside the outline) in 4 h 16 min; SIGNOFF FAIL with 27 passed: ir fails only on the stale pending row pcm_top:ir:drop/VSS (drops VDD 1.39% VSS 1.33% sensor 0.31%) and levels because the partitions' GDS had been streamed again after signoff-10; routing lvs drc slack electrical macros power pass
 flat-11,pcm_top,flat,2.0,0.0,12.0,n/a,n/a,n/a,make check-pcm_top-flat-timing on signoff-11 with signoff-10's partitions: PASS func SS setup +2 ps hold +32 ps; FF hold +12 ps; clock offsets 22 ps SS and 8 ps FF
+resolve-1,all,final,n/a,n/a,n/a,n/a,n/a,n/a,make handoff at 17458f3 on route-9: each mode's SDC resolved on the final layout (flow/resolve_sdc.tcl) gives the same worst setup and hold at SS as the original (top func +52.65/+33.07 ps); a resolved file with a 990 ps clock fails the comparison
+signoff-13,pcm_slice,signoff,107.3,n/a,13.0,n/a,0,7062.4,make signoff SIGNOFF_FLAGS=--record from a clean checkout at b880f5f on route-9 (GDS streamed again without time stamps); SIGNOFF PASS (28 passed) in 39 min; figures equal to signoff-12; drop 0.34%
+signoff-13,pcm_missbuf,signoff,86.8,n/a,12.0,n/a,0,10921.9,make signoff SIGNOFF_FLAGS=--record from a clean checkout at b880f5f on route-9; SIGNOFF PASS (28 passed) in 44 min; figures equal to signoff-12; drop 0.28%
+signoff-13,pcm_top,signoff,46.9,n/a,12.4,n/a,0,87498.6,make signoff SIGNOFF_FLAGS=--record from a clean checkout at b880f5f on route-9; SIGNOFF PASS (31 passed; levels 2 of 2; faults 4 of 4) in 4 h 6 min beside the partitions; drop VDD 1.50% VSS 1.53% sensor 0.31%; power 77.2 mW at TT
+release-1,pcm_slice,signoff,107.3,n/a,13.0,n/a,0,7062.4,signoff run --release at b880f5f on route-9 after signoff-13's record; SIGNOFF PASS (29 passed; record 18 of 18) in 47 min
+release-1,pcm_missbuf,signoff,86.8,n/a,12.0,n/a,0,10921.9,signoff run --release at b880f5f on route-9 after signoff-13's record; SIGNOFF PASS (29 passed; record 18 of 18) in 51 min
+flat-13,pcm_top,flat,42.0,0.0,12.0,n/a,n/a,n/a,make signoff's own checks on signoff-13 at b880f5f: flat timing PASS func SS setup +42 ps hold +32 ps; FF hold +12 ps; clock offsets 22 ps SS and 9 ps FF; scan shift PASS at every level; four-state PASS; check-targets FAIL on cells (173,881) and clock trees (clk 611 ps SS, 384 ps FF, 39 ps over the top's flops at FF), the rest pass (core drop summed 1.83%)

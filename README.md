@@ -13,61 +13,55 @@ ASAP7 for 1.0 GHz at the SS corner as three levels: `pcm_top`, `pcm_slice`
 
 ![Routed top level](doc/layout.png)
 
-**Status: partitions signed off at the current commit; top not signed off.**
+**Status: every level signed off at `b880f5f` (route-9); release 1.0 not yet made.**
 The RTL was frozen at commit `a342397`, and the die outline is fixed at
 580.64 x 290.32 um (derived in `doc/specification.rst`, Die). One RTL change
 followed, with a design review as its reason: the top now has 34 `clk` scan
 chains (74 scan ports in all), so that every `clk` chain of the block holds 527
-to 560 flops (`a122443`). The flow now lets hold repair alone use the kit's
+to 560 flops (`a122443`). The flow lets hold repair alone use the kit's
 hold-delay cells, as the specification asks (`fac1690`).
 
-On the layouts of this commit (route-9), `pcm_slice` and `pcm_missbuf` read
-SIGNOFF PASS (signoff-12). The top of this commit is built and checked by the
-flow and the own scripts (setup +52.1 ps and hold +12.9 ps in the flow, flat
-timing with the flow's extraction +46 ps at SS, every scan chain and the
-four-state run pass), but its whole sign-off run, which takes about three and
-a half hours here, has not been run on it.
+`make signoff` from a clean checkout at `b880f5f`, on the layouts of route-9,
+gave SIGNOFF PASS for `pcm_slice`, `pcm_missbuf` and `pcm_top` (run
+signoff-13, 4 h 6 min for the top, the three levels side by side). The own
+checks on that run pass, targets apart: scan shift of every chain, the
+four-state run and flat timing at SS and FF in both modes. The target script
+fails on the two pending targets, cells and clock insertion. Both partitions
+also pass
+`signoff run --release` on the same layouts (release-1); the top's release
+run, which needs the figures that signoff-13 recorded, has not been made.
 
-The top's last whole run is signoff-11, on route-8 at `b1f381d` (the layout
-of route-7 with the edge bump rows inside the outline): 27 checks pass,
-timing, routing, lvs, drc, macros and power among them (setup +10.4 ps at SS,
-hold +11.9 ps at FF), and its drop now meets every limit (`VDD` 1.39%, `VSS`
-1.33%, sensor rails 0.31%, at most 1.73% summed with a partition). It still
-ended in SIGNOFF FAIL on two items that are not faults of the layout: ir on
-the pending row for `VSS` that this run settled, since removed, and levels,
-because the partitions' GDS had been streamed again after their runs (the
-stream now writes no time stamps, `c4e834c`).
-
-Figures below come from signoff-12 at `b019851` for the partitions,
-signoff-11 at `b1f381d` for the top, and the own checks named in each row;
-the testbench figures from the RTL and cases of this commit.
+Figures below come from signoff-13 at `b880f5f` and the own checks on it,
+unless a row names another run; the testbench figures from the RTL and cases
+of this commit.
 
 For chip integration, `doc/integration.rst` gives the neighbours' contracts,
 the port and clock budgets, the bump sites, the physical checks and the
-hand-off views (`make handoff`). Release 1.0 has not been made.
+hand-off views (`make handoff`), among them each mode's SDC resolved for
+tools without the sign-off command's helper.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock at SS, 0.63 V, 100 C | 1.0 GHz | setup slack +107.3 ps slice, +86.8 ps miss buffer (sign-off, route-9); top +10.4 ps (sign-off, route-8), +52.1 ps in the flow on route-9 | signoff-12, signoff-11, route-9 |
-| hold | 0 ps or more | +13.0 ps slice, +12.0 ps miss buffer (route-9); top +11.9 ps (route-8) | signoff-12, signoff-11 |
+| clock at SS, 0.63 V, 100 C | 1.0 GHz | setup slack +107.3 ps slice, +86.8 ps miss buffer, +46.9 ps top | signoff-13 |
+| hold | 0 ps or more | +13.0 ps slice, +12.0 ps miss buffer, +12.4 ps top | signoff-13 |
 | hit latency | 10 cycles at most | 9 cycles | testbench `+test=latency` |
 | read latency | 5 cycles at most | 2 cycles | testbench `+test=latency` |
 | throughput | 64 GB/s | 64.00 GB/s | testbench `+test=workload` |
-| cells | about 116,000 | 116,735 synthesized; 173,881 in the final layouts of route-9 (hold cells, the top's setup repair, scan enable trees, port buffers, clock trees; specification, Cells added by the layout) | `make synth-LEVEL`, `make check-targets` and `make cell-classes` on route-9 |
+| cells | about 116,000 | 116,735 synthesized; 173,881 in the final layouts of route-9 (hold cells, the top's setup repair, scan enable trees, port buffers, clock trees; specification, Cells added by the layout) | `make synth-LEVEL`, `make check-targets` on signoff-13, `make cell-classes` on route-9 |
 | SRAM macros | 35 | 35 | `make check-targets` |
 | partition utilization at placement | 53% | 52.9% slice, 52.9% miss buffer | `make check-targets` |
 | outline | 2:1 | 580.64 x 290.32 um, fixed at freeze | `doc/specification.rst` |
-| SLVT share | 35% at most | 1.7% of the final cells | `make check-targets` on route-9 |
-| static IR drop, partitions | 0.5% each | 0.34% slice, 0.28% miss buffer | signoff-12 |
-| static IR drop, top | 2.5% each core rail | 1.39% `VDD`, 1.33% `VSS` | signoff-11 |
-| static IR drop, core rails summed, and sensor rail | 3%, 2% | 1.73% at most; sensor rails 0.31% | `make check-targets` on signoff-11 |
-| SRAM power | 3 mW each | 1.333 mW worst (the slice's PLRU file) (estimate: typical-only SRAM views) | `make check-targets` on signoff-11 |
-| clock insertion and skew | 500 ps and 50 ps at SS, 300 ps and 30 ps at FF | skew 38 ps at SS; `clk` insertion 729 ps at SS and 453 ps at FF on route-8 (fails); 592 ps and 364 ps on route-9 with the flow's extraction (an estimate) | `make check-targets` on flat-11 and flat-9 |
-| scan shift | every chain, `clk` chains within 10% of each other | 74 chains at the top, 6 in the slice, 14 in the miss buffer, every `clk` chain 527 to 560 flops, shift in exactly their length through the final netlists | `make check-LEVEL-scan-shift` on route-9 |
-| no unknown control output after reset | none | 0 over 2,571 `clk` and 641 `hclk` cycles | `make check-pcm_top-four-state` on route-9 |
-| flat timing across the levels | met, levels' clocks within 50 ps | route-8: setup +2 ps (SS), hold +12 ps (FF), clock offset 22 ps; route-9 with the flow's extraction: setup +46 ps, hold +12 ps (an estimate) | flat-11, flat-9 |
+| SLVT share | 35% at most | 1.7% slice, 0.3% miss buffer, 2.1% top | `make check-targets` on signoff-13 |
+| static IR drop, partitions | 0.5% each | 0.34% slice, 0.28% miss buffer | signoff-13 |
+| static IR drop, top | 2.5% each core rail | 1.50% `VDD`, 1.53% `VSS` | signoff-13 |
+| static IR drop, core rails summed, and sensor rail | 3%, 2% | 1.83% at most; sensor rails 0.31% | `make check-targets` on signoff-13 |
+| SRAM power | 3 mW each | 1.333 mW worst (the slice's PLRU file) (estimate: typical-only SRAM views) | `make check-targets` on signoff-13 |
+| clock insertion and skew | 500 ps and 50 ps at SS, 300 ps and 30 ps at FF | `clk` reaches a flop after up to 611 ps at SS and 384 ps at FF, and spreads 39 ps over the top's flops at FF (fails); 42 ps over them at SS | `make check-targets` on flat-13 |
+| scan shift | every chain, `clk` chains within 10% of each other | 74 chains at the top, 6 in the slice, 14 in the miss buffer, every `clk` chain 527 to 560 flops, shift in exactly their length through the final netlists | `make check-LEVEL-scan-shift` on signoff-13 |
+| no unknown control output after reset | none | 0 over 2,571 `clk` and 641 `hclk` cycles | `make check-pcm_top-four-state` on signoff-13 |
+| flat timing across the levels | met, levels' clocks within 50 ps | setup +42 ps (SS), hold +12 ps (FF), clock offset 22 ps at SS and 9 ps at FF | flat-13 |
 
 Run names are those of `runs/runs.csv`, whose records in `runs/` give the
 causes, fixes and report lines; `runs/signoff.csv` holds the figures that the
@@ -92,27 +86,25 @@ Closed:
   balanced across the levels, placement, clock trees balanced between the
   levels, routing, hold repair with the hold-delay cells, the top's repair
   stage and GDS of every level, with the partitions' GDS merged into the top's
-- the whole sign-off of both partitions on the current layouts (SIGNOFF PASS,
-  signoff-12), and the top's static drop within its share (signoff-11)
+- the whole sign-off of every level from a clean checkout at `b880f5f`
+  (`make signoff`, SIGNOFF PASS at all three levels, signoff-13), with the
+  top's drop within its share, and the release runs of both partitions
+  (release-1)
 - the four-state simulation, the scan shift of every chain of every level,
   flat timing across the levels, and the cells of every level by class
   (`make cell-classes`)
 - a planted fault for each own check, which the check catches under
   `signoff run --only faults` (specification, Faults of the own checks), and
   the committed sensor views compared with their generator's (`--only rebuilt`)
-- the hand-off views (`make handoff`) and the integration notes
+- the hand-off views (`make handoff`), with each mode's SDC also resolved on
+  the final layout, and the integration notes
 
 Open:
 
-- the top's sign-off: its whole run on the current layout (route-9) is still
-  to come; the last one (signoff-11, route-8) failed only on a pending row it
-  settled and on the partitions' GDS streamed again, both since removed at
-  their cause (`runs/2026-12-21-edge-rows-and-route-9.rst`)
-- release 1.0 (`signoff run --release` at every level and a clean-checkout
-  `make signoff` at the release commit)
+- release 1.0: the top's `signoff run --release`, which needs signoff-13's
+  record, and a clean-checkout `make signoff` at the release commit
 - the final total of 173,881 cells against the requirement's estimate of
-  about 116,000 (`targets-cells`); the top's 10 ps hold margin, which pads
-  about 18,700 scan links, is the next lever
+  about 116,000 (`targets-cells`)
 - the clock insertion over the specification's budget (`targets-clock-trees`;
   three attempts at a shorter top tree are in `runs/2026-12-21-top-clock-tree.rst`)
 - six surviving mutants, none of which changes a port where the interface
@@ -132,14 +124,14 @@ project's sign-off. `build/` may be a link to a cache folder.
 | `make synth-LEVEL` | netlist and reports in `build/LEVEL/synth/` |
 | `make place-LEVEL` | floorplan, scan, power grid and placement in `build/LEVEL/layout/` |
 | `make final-LEVEL` | clock tree, routing, repair (top), GDS and views in `build/LEVEL/final/` |
-| `make signoff` | every level to GDS, `signoff run` on each level in turn, then the own checks |
+| `make signoff` | every level to GDS, `signoff run` on the three levels side by side (`SIGNOFF_FLAGS` adds options such as `--record` or `--release`), then the own checks |
 | `make model` | both Murphi models, outside CI |
 | `make own-checks` | scan shift, four-state simulation, flat timing and target scripts |
 | `make views-sensor` | the sensor's LEF and Liberty from their generator, in `build/sensor/`, for the top's sign-off to compare |
 | `make cell-classes` | cells of every level, synthesized, placed and final, by the step that added them |
 | `make corner-slack-LEVEL` | setup and hold of a final layout, timed one corner at a time |
 | `make picture` | `doc/layout.png` from the routed top |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of every level, and the sensor's views, in `build/handoff/` |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and resolved SDC of every level, and the sensor's views, in `build/handoff/` |
 | `.ci/run` | the checks that every landing passes, coverage among them |
 
 Every level is judged by `signoff run signoff/LEVEL.toml`; `make signoff`
