@@ -3,7 +3,54 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Group the scan flops by clock domain
+# Clock gate, or clock net, that a flop's clock pin reaches back to
+# through buffers
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return [$net getName] }
+    if {[string match ICG* [[$driver getMaster] getName]]} { return [$driver getName] }
+    set input [$driver findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return [$driver getName] }
+    set net [$input getNet]
+  }
+}
+
+# Position of a point along a Hilbert curve over a square grid of size
+# cells (a power of two)
+proc hilbert_index {x y size} {
+  set index 0
+  for {set step [expr {$size / 2}]} {$step > 0} {set step [expr {$step / 2}]} {
+    set right [expr {($x & $step) > 0}]
+    set up [expr {($y & $step) > 0}]
+    incr index [expr {$step * $step * ((3 * $right) ^ $up)}]
+    if {!$up} {
+      if {$right} {
+        set x [expr {$size - 1 - $x}]
+        set y [expr {$size - 1 - $y}]
+      }
+      lassign [list $y $x] x y
+    }
+  }
+  return $index
+}
+
+set die [$block getDieArea]
+set grid_step 0.5
+set grid_size 1
+while {$grid_size * $grid_step < max([$die dx], [$die dy]) / double($dbu)} {
+  set grid_size [expr {$grid_size * 2}]
+}
+proc curve_index {x y} {
+  global grid_step grid_size
+  hilbert_index [expr {int($x / $grid_step)}] [expr {int($y / $grid_step)}] $grid_size
+}
+
+# Group the scan flops by clock domain, and within it by clock root
 set scan_flops {}
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
@@ -14,34 +61,36 @@ foreach inst [$block getInsts] {
     }
     set domain [get_name [lindex $clocks 0]]
     lassign [$inst getLocation] x y
-    dict lappend scan_flops $domain [list $inst [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    set x [expr {$x / double($dbu)}]
+    set y [expr {$y / double($dbu)}]
+    set root [clock_root $inst]
+    dict set scan_flops $domain $root 1
+    lappend root_flops($domain,$root) [list $inst $x $y [curve_index $x $y]]
   }
 }
 
-# Order a group of flops as a U from the pin edge and back, in bands of
-# 1 um that alternate in direction, so that each chain starts and ends
-# near its ports
-proc order_from_edge {flops edge} {
-  set flops [lsort -real -index 1 $flops]
-  set half [expr {[llength $flops] / 2}]
-  set order {}
-  foreach part [list [lrange $flops 0 [expr {$half - 1}]] [lrange $flops $half end]] leg {out back} {
-    set bands {}
-    foreach flop $part {
-      set y [lindex $flop 2]
-      dict lappend bands [expr {int(floor($y))}] $flop
-    }
-    set band_keys [lsort -integer [dict keys $bands]]
-    if {($edge eq "north") == ($leg eq "out")} {
-      set band_keys [lreverse $band_keys]
-    }
-    set direction increasing
-    foreach key $band_keys {
-      lappend order {*}[lsort -real -$direction -index 1 [dict get $bands $key]]
-      set direction [expr {$direction eq "increasing" ? "decreasing" : "increasing"}]
-    }
+# Order a domain's flops along a Hilbert curve, one clock root's flops
+# after another, roots in the order of their centres on the curve. A link
+# between two roots carries the skew between their trees, which hold
+# repair pads with a delay cell, so links stay under one root except where
+# one root's flops end.
+proc order_by_root {domain} {
+  global scan_flops root_flops
+  set roots {}
+  foreach root [dict keys [dict get $scan_flops $domain]] {
+    set flops [lsort -integer -index 3 [lsort -real -index 1 $root_flops($domain,$root)]]
+    set count [llength $flops]
+    set x [expr {[tcl::mathop::+ {*}[lmap flop $flops {lindex $flop 1}]] / $count}]
+    set y [expr {[tcl::mathop::+ {*}[lmap flop $flops {lindex $flop 2}]] / $count}]
+    lappend roots [list $root [curve_index $x $y] $flops]
   }
-  return $order
+  set order {}
+  set root_count 0
+  foreach root [lsort -integer -index 1 [lsort -index 0 $roots]] {
+    lappend order {*}[lindex $root 2]
+    incr root_count
+  }
+  return [list $root_count $order]
 }
 
 proc is_sync_first_stage {inst} {
@@ -85,17 +134,27 @@ foreach {domain chains} $scan_domains {
     puts "FAIL scan: no scan flop is clocked by $domain"
     exit 1
   }
-  set flops [lsort -real -index 1 [dict get $scan_flops $domain]]
+  lassign [order_by_root $domain] root_count flops
   set count [llength $flops]
   if {$count > $chains * $scan_chain_limit} {
     puts "FAIL scan: $count flops of $domain need more than $chains chains of $scan_chain_limit"
     exit 1
   }
+  puts "scan: $count flops of $domain under $root_count clock roots"
+
+  # Cut the order into chains of equal length, and give the ports to the
+  # chains from west to east
+  set domain_chains {}
   set start 0
   for {set chain 0} {$chain < $chains} {incr chain} {
     set length [expr {$count / $chains + ($chain < $count % $chains ? 1 : 0)}]
-    set order [order_from_edge [lrange $flops $start [expr {$start + $length - 1}]] $pin_edge]
+    set order [lrange $flops $start [expr {$start + $length - 1}]]
     incr start $length
+    set centre [expr {[tcl::mathop::+ {*}[lmap flop $order {lindex $flop 1}]] / $length}]
+    lappend domain_chains [list $centre $order]
+  }
+  foreach domain_chain [lsort -real -index 0 $domain_chains] {
+    set order [lindex $domain_chain 1]
 
     # Keep a synchronizer's first stage off the end of the chain
     set last [expr {[llength $order] - 1}]
