@@ -563,10 +563,11 @@ These items stand open in ``signoff/pending``, under the keys given:
 ========================  ==========================================================================
 key                       item
 ========================  ==========================================================================
-``targets-cells``         The final layouts of route-9 hold 173,881 cells, taps and fill excluded,
-                          against the requirement's estimate of about 116,000. Synthesis gives
-                          116,735. Hold cells (24,000 at the top, 18,668 of them on scan links)
-                          and the top's setup repair (12,500) add most of the rest.
+``targets-cells``         The final layouts of stitch-1 hold 153,133 cells, taps and fill excluded
+                          (173,881 in route-9), against the requirement's estimate of about
+                          116,000. Synthesis gives 116,735. The top's setup repair (12,900) and
+                          hold cells (5,000 at the top, 3,300 in the miss buffer) add most of
+                          the rest.
 ``mutant-survivors``      Six mutants survive the testbench (slice 109, miss buffer 7, top 18, 94,
                           97 and 103). None changes a port where the interface gives it a meaning
                           or a bound.
@@ -575,4 +576,6 @@ key                       item
 ========================  ==========================================================================
 
 Every level of the layouts of route-9 passes its whole sign-off run
-(signoff-13). The top's release run has not been made.
+(signoff-13). The top's release run has not been made. The flow of the
+current commit builds the layouts of stitch-1, whose partitions pass their
+whole runs (signoff-14) and whose top has not had its whole sign-off run.

@@ -106,37 +106,36 @@ cell of the final layouts, taps and fill excepted. The layout adds port
 buffers, the scan enable trees, clock trees, hold cells and the buffers and
 rebuilt logic of slew and setup repair. ``make cell-classes`` sorts the cells
 of each level by the names that the flow gives the instances it adds, and
-counts any cell of no known class as such. The table gives its figures before
-the hold-delay cells were freed (runs route-4 for the partitions and route-7
-for the top) and after (run hold-4). The synthesized row counts the kit's
-cells of the synthesized netlist, without macros, and the kept row those of
-them still in the final layout.
+counts any cell of no known class as such. The table gives its figures for
+the layouts of run route-9, whose scan chains were cut in strips by location,
+and of run stitch-1, whose chains take one clock root's flops after another
+(see Hold buffers), both from the same synthesis. The synthesized row counts
+the kit's cells of the synthesized netlist, without macros, and the kept row
+those of them still in the final layout.
 
-=========================  ======  ======  ======  ======  ======  ======
-class                      slice           miss buffer     top
--------------------------  --------------  --------------  --------------
-\                          before  after   before  after   before  after
-=========================  ======  ======  ======  ======  ======  ======
-synthesized                15,675  15,675  15,954  15,954  38,040  38,040
-placed                     16,679  16,679  17,652  17,652  56,021  56,124
-synthesized, kept          15,413  15,413  15,696  15,692  37,927  37,899
-port buffers               81      81      638     638     666     663
-scan enable tree           341     341     683     683     1,365   1,365
-clock tree                 86      86      296     296     1,399   1,005
-clock balance              0       0       0       0       18      18
-hold cells                 1,170   921     6,288   5,695   25,432  24,464
-repeaters                  2       2       5       5       1,358   1,321
-setup repair               881     881     1,299   1,110   15,367  12,386
-tie cells                  8       8       1       1       69      69
-**final**                  17,982  17,733  24,906  24,120  83,601  79,190
-=========================  ======  ======  ======  ======  ======  ======
+=========================  =======  ========  =======  ========  =======  ========
+class                      slice              miss buffer        top
+-------------------------  -----------------  -----------------  -----------------
+\                          route-9  stitch-1  route-9  stitch-1  route-9  stitch-1
+=========================  =======  ========  =======  ========  =======  ========
+synthesized                15,675   15,675    15,954   15,954    38,055   38,055
+placed                     16,679   16,733    17,652   17,883    56,495   56,645
+synthesized, kept          15,413   15,316    15,692   15,844    37,897   37,893
+port buffers               81       82        638      638       665      661
+scan enable tree           341      341       683      683       1,365    1,365
+clock tree                 86       86        296      308       894      1,004
+clock balance              0        0         0        0         19       20
+hold cells                 921      850       5,695    3,323     23,847   5,044
+repeaters                  2        3         5        13        1,542    1,543
+setup repair               881      1,017     1,110    1,038     12,531   12,874
+tie cells                  8        8         1        1         69       69
+**final**                  17,733   17,703    24,120   21,848    78,829   60,473
+=========================  =======  ========  =======  ========  =======  ========
 
-The partitions' placements are the same before and after, so their changes
-come from hold repair alone. The top was placed again on the partitions' new
-views, and its tree and setup repair changed with it. The whole design then
-holds 4 x 17,733 + 24,120 + 79,190 = 174,242 cells against the 116,000 planned.
-Hold cells on scan links and the top's setup repair at placement are the
-largest additions (see Hold buffers).
+The whole design holds 4 x 17,703 + 21,848 + 60,473 = 153,133 cells in
+stitch-1, against 173,881 in route-9 and the 116,000 planned. The top's
+setup repair at placement is now the largest addition, followed by the hold
+cells at the registers behind the input ports.
 
 The RTL is SystemVerilog, one module in each file named after it, pipelined for
 1.0 GHz at SS (about 12 to 15 gate levels a cycle). It uses synchronous resets
@@ -781,31 +780,39 @@ miss buffer  4 x 138 + 74 + 44 = 670  3,350              1,010
 top          142                      710                210
 ===========  =======================  =================  =====================
 
-The routed levels hold far more hold cells, because two other kinds of
-endpoint take most of them. The flow leaves ``scan_en`` free so that every scan
-link from one flop to the next is timed for hold, and most links meet hold by
-5 to 10 ps at FF before repair, within the 10 ps that a partition keeps in hand
-for flat timing, so each such link gets one cell. The registers behind the
-input ports take the rest, because the port budget allows a minimum delay of 0
-outside. The table gives the final hold cells of run hold-4 by the pins that
-their chains end on, as ``make cell-classes`` traces them:
+The routed levels hold more hold cells, because two other kinds of endpoint
+take most of them. The flow leaves ``scan_en`` free so that every scan link
+from one flop to the next is timed for hold, and the registers behind the
+input ports need hold cells because the port budget allows a minimum delay of
+0 outside.
 
-===========  ===========  ===========  ==============  ==========  ======
-level        SRAM inputs  scan inputs  register data   other pins  total
-                                       inputs
-===========  ===========  ===========  ==============  ==========  ======
-slice        257          69           160             435         921
-miss buffer  932          3,505        1,190           68          5,695
-top          89           21,039       2,333           1,003       24,464
-===========  ===========  ===========  ==============  ==========  ======
+A scan link between two flops under different clock gates carries the skew
+between the gates' trees, 30 to 45 ps at FF at the top, which the flop's
+clock-to-output does not cover with the 10 ps margin. On route-9, whose
+chains were cut in strips by location, 11,756 of the top's scan links joined
+flops under two clock roots and held 18,344 hold cells, while its 6,914 links
+under one root held 305. The chains are therefore stitched from one order of
+each domain's flops that takes every clock root's flops in turn, each along
+a Hilbert curve, so that a chain changes root only where one root's flops
+end. The top's ``clk`` flops lie under 30 roots and the miss buffer's under
+85, while a slice's flops share one. The table gives the final hold cells by
+the pins that their chains end on, as ``make cell-classes`` traces them,
+before (route-9) and after (stitch-1) this order:
 
-The estimate for the SRAM inputs holds (932 cells in the miss buffer against
-1,010), but the miss buffer's hold cells number 5,695, and 96% of them are
-hold-delay cells. Other pins are mainly gates whose outputs lead to SRAM
-inputs or registers, and at the top also output ports. On the same placement
-the hold-delay cells took the miss buffer from 6,288 hold cells to 5,695 and
-the slice from 1,170 to 921 (runs route-4 and hold-4). Setup at SS fell from
-+79.3 to +70.7 ps in the miss buffer and from +102.3 to +98.2 ps in the slice.
+===========  =============  =============  ==============  =============  =============
+level        SRAM inputs    scan inputs    register data   other pins     total
+                                           inputs
+===========  =============  =============  ==============  =============  =============
+slice        257 / 216      69 / 74        160 / 163       435 / 397      921 / 850
+miss buffer  932 / 1,253    3,505 / 196    1,190 / 1,602   68 / 272       5,695 / 3,323
+top          86 / 81        18,668 / 723   3,527 / 3,170   1,566 / 1,070  23,847 / 5,044
+===========  =============  =============  ==============  =============  =============
+
+The estimate for the SRAM inputs holds within 25% (1,253 cells in the miss
+buffer against 1,010). Other pins are mainly gates whose outputs lead to
+SRAM inputs or registers, and at the top also output ports. On the same
+placement the hold-delay cells took the miss buffer from 6,288 hold cells to
+5,695 and the slice from 1,170 to 921 (runs route-4 and hold-4).
 
 Clock tree
 ~~~~~~~~~~

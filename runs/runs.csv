@@ -97,3 +97,8 @@ signoff-13,pcm_top,signoff,46.9,n/a,12.4,n/a,0,87498.6,make signoff SIGNOFF_FLAG
 release-1,pcm_slice,signoff,107.3,n/a,13.0,n/a,0,7062.4,signoff run --release at b880f5f on route-9 after signoff-13's record; SIGNOFF PASS (29 passed; record 18 of 18) in 47 min
 release-1,pcm_missbuf,signoff,86.8,n/a,12.0,n/a,0,10921.9,signoff run --release at b880f5f on route-9 after signoff-13's record; SIGNOFF PASS (29 passed; record 18 of 18) in 51 min
 flat-13,pcm_top,flat,42.0,0.0,12.0,n/a,n/a,n/a,make signoff's own checks on signoff-13 at b880f5f: flat timing PASS func SS setup +42 ps hold +32 ps; FF hold +12 ps; clock offsets 22 ps SS and 9 ps FF; scan shift PASS at every level; four-state PASS; check-targets FAIL on cells (173,881) and clock trees (clk 611 ps SS, 384 ps FF, 39 ps over the top's flops at FF), the rest pass (core drop summed 1.83%)
+stitch-1,pcm_slice,final,73.1,0.0,13.1,n/a,0,n/a,scan chains ordered by clock root along a Hilbert curve (5cdd9c0) on route-9's synthesis: 17,694 cells (flow count; 17,703 by make cell-classes) against 17,724; hold cells 850 against 921; scan shift PASS
+stitch-1,pcm_missbuf,final,57.2,0.0,12.8,n/a,0,n/a,scan chains ordered by clock root (85 roots): 21,846 cells (21,848 by make cell-classes) against 24,118; hold cells 3,323 against 5,695 (196 on scan inputs against 3,505); scan shift PASS
+stitch-1,pcm_top,final,48.1,0.0,14.2,n/a,0,n/a,scan chains ordered by clock root (30 clk roots): 60,402 cells (60,473 by make cell-classes) against 78,758; hold cells 5,044 against 23,847 (723 on scan inputs against 18,668); scan shift PASS; flat timing with the flow's extraction (estimate) func SS +38 ps FF hold +13 ps; clk insertion 578 ps SS 357 ps FF (estimate); whole design 153,133 cells
+signoff-14,pcm_slice,signoff,91.6,n/a,13.0,n/a,0,7054.6,whole run with --record on stitch-1, from a clone whose flow, RTL and constraints equal 5cdd9c0; SIGNOFF PASS (28 passed) in 39 min; drop 0.38%
+signoff-14,pcm_missbuf,signoff,67.3,n/a,12.7,n/a,0,10809.3,whole run with --record on stitch-1, from the same clone; SIGNOFF PASS (28 passed) in 42 min; drop 0.34%

@@ -3,34 +3,34 @@ pcm_missbuf,bench_cycles,3268
 pcm_missbuf,bench_hit_latency_cycles,9
 pcm_missbuf,bench_read_latency_cycles,2
 pcm_missbuf,bench_throughput_gbps,64
-pcm_missbuf,cell_area_um2,4226.71
+pcm_missbuf,cell_area_um2,4114.11
 pcm_missbuf,core_area_um2,19575.9
 pcm_missbuf,die_area_um2,20185.3
 pcm_missbuf,excepted_endpoints,0
 pcm_missbuf,exceptions,1
-pcm_missbuf,hold_slack_ns,0.012021
+pcm_missbuf,hold_slack_ns,0.012695
 pcm_missbuf,period_ns,1
-pcm_missbuf,power_mw,4.42496
-pcm_missbuf,setup_slack_ns,0.086775
+pcm_missbuf,power_mw,4.46041
+pcm_missbuf,setup_slack_ns,0.067271
 pcm_missbuf,synth_cells,15954
 pcm_missbuf,timed_endpoints,32326
-pcm_missbuf,wire_length_um,263381
+pcm_missbuf,wire_length_um,272598
 pcm_slice,bench_cycles,3268
 pcm_slice,bench_hit_latency_cycles,9
 pcm_slice,bench_read_latency_cycles,2
 pcm_slice,bench_throughput_gbps,64
-pcm_slice,cell_area_um2,2614.88
+pcm_slice,cell_area_um2,2607.06
 pcm_slice,core_area_um2,13076.7
 pcm_slice,die_area_um2,13581.1
 pcm_slice,excepted_endpoints,0
 pcm_slice,exceptions,1
-pcm_slice,hold_slack_ns,0.012978
+pcm_slice,hold_slack_ns,0.012956
 pcm_slice,period_ns,1
-pcm_slice,power_mw,11.5354
-pcm_slice,setup_slack_ns,0.107295
+pcm_slice,power_mw,11.5345
+pcm_slice,setup_slack_ns,0.091634
 pcm_slice,synth_cells,15675
 pcm_slice,timed_endpoints,14894
-pcm_slice,wire_length_um,134649
+pcm_slice,wire_length_um,135146
 pcm_top,bench_cycles,3268
 pcm_top,bench_hit_latency_cycles,9
 pcm_top,bench_read_latency_cycles,2

@@ -13,7 +13,7 @@ ASAP7 for 1.0 GHz at the SS corner as three levels: `pcm_top`, `pcm_slice`
 
 ![Routed top level](doc/layout.png)
 
-**Status: every level signed off at `b880f5f` (route-9); release 1.0 not yet made.**
+**Status: every level signed off at `b880f5f` (route-9); the top of this commit's flow (stitch-1) not yet; release 1.0 not yet made.**
 The RTL was frozen at commit `a342397`, and the die outline is fixed at
 580.64 x 290.32 um (derived in `doc/specification.rst`, Die). One RTL change
 followed, with a design review as its reason: the top now has 34 `clk` scan
@@ -27,9 +27,19 @@ signoff-13, 4 h 6 min for the top, the three levels side by side). The own
 checks on that run pass, targets apart: scan shift of every chain, the
 four-state run and flat timing at SS and FF in both modes. The target script
 fails on the two pending targets, cells and clock insertion. Both partitions
-also pass
-`signoff run --release` on the same layouts (release-1); the top's release
-run, which needs the figures that signoff-13 recorded, has not been made.
+also pass `signoff run --release` on the same layouts (release-1). The top's
+release run, which needs the figures that signoff-13 recorded, has not been
+made.
+
+Since then the flow stitches each scan chain one clock gate's flops after
+another (`5cdd9c0`), because a scan link between two gates' trees took a hold
+cell: on the same synthesis (run stitch-1) the design falls from 173,881 to
+153,133 cells, the top from 78,829 to 60,473. The partitions of stitch-1 pass
+their whole sign-off (signoff-14: setup +91.6 ps slice, +67.3 ps miss buffer);
+the top of stitch-1 has flow and own-check figures only (setup +48.1 ps and
+hold +14.2 ps in the flow, flat timing with the flow's extraction +38 ps), so
+this commit's layouts are not signed off at the top. `runs/signoff.csv` holds
+signoff-14's partition figures and signoff-13's top figures.
 
 Figures below come from signoff-13 at `b880f5f` and the own checks on it,
 unless a row names another run; the testbench figures from the RTL and cases
@@ -49,7 +59,7 @@ tools without the sign-off command's helper.
 | hit latency | 10 cycles at most | 9 cycles | testbench `+test=latency` |
 | read latency | 5 cycles at most | 2 cycles | testbench `+test=latency` |
 | throughput | 64 GB/s | 64.00 GB/s | testbench `+test=workload` |
-| cells | about 116,000 | 116,735 synthesized; 173,881 in the final layouts of route-9 (hold cells, the top's setup repair, scan enable trees, port buffers, clock trees; specification, Cells added by the layout) | `make synth-LEVEL`, `make check-targets` on signoff-13, `make cell-classes` on route-9 |
+| cells | about 116,000 | 116,735 synthesized; 173,881 in the final layouts of route-9, 153,133 in those of stitch-1 (the top's setup repair, hold cells, scan enable trees, port buffers, clock trees; specification, Cells added by the layout) | `make synth-LEVEL`, `make check-targets` on signoff-13, `make cell-classes` on route-9 and stitch-1 |
 | SRAM macros | 35 | 35 | `make check-targets` |
 | partition utilization at placement | 53% | 52.9% slice, 52.9% miss buffer | `make check-targets` |
 | outline | 2:1 | 580.64 x 290.32 um, fixed at freeze | `doc/specification.rst` |
@@ -101,10 +111,13 @@ Closed:
 
 Open:
 
-- release 1.0: the top's `signoff run --release`, which needs signoff-13's
-  record, and a clean-checkout `make signoff` at the release commit
-- the final total of 173,881 cells against the requirement's estimate of
-  about 116,000 (`targets-cells`)
+- release 1.0: the top's `signoff run --release` and a clean-checkout
+  `make signoff` at the release commit, either on route-9 at `b76b9d2`,
+  whose `runs/signoff.csv` holds signoff-13's figures of every level, or on
+  stitch-1 once its top has a whole run with `--record`
+- the top's whole sign-off on stitch-1, this commit's layouts
+- the final total of 153,133 cells in stitch-1 (173,881 in route-9) against
+  the requirement's estimate of about 116,000 (`targets-cells`)
 - the clock insertion over the specification's budget (`targets-clock-trees`;
   three attempts at a shorter top tree are in `runs/2026-12-21-top-clock-tree.rst`)
 - six surviving mutants, none of which changes a port where the interface
