@@ -100,6 +100,21 @@ cells          17,703          21,848
 run time       39 min          42 min
 =============  ==============  ==============
 
+A partial sign-off run of the stitch-1 top (``--only slack,parasitics``,
+run timing-1) had timed the functional mode at SS and FF when it was
+stopped, before its other scenes:
+
+=====================  ===========  ======================================================
+figure                 slack        path
+=====================  ===========  ======================================================
+setup, func, SS        +43.8 ps     ``flash_cmd_ready`` to ``u_flash_queue.queue_head_valid``
+hold, func, FF         +13.9 ps     a scan link inside ``u_write_buffer.g_group[1]``
+output hold, func, FF  +46.3 ps     ``dram_cmd_data[398]``
+=====================  ===========  ======================================================
+
+These match signoff-13's top (+46.9 ps and +12.4 ps). The run judged no
+check: the scan shift mode and every other group are still to be run.
+
 What remains
 ------------
 
@@ -110,6 +125,6 @@ the read return and 1,031 behind the ``dram_rd_data`` ports, the wide data
 paths that cross the spine. Those buffers carry the paths' timing and were
 left as they are.
 
-Not run on stitch-1: the top's sign-off, and every own check that reads a
+Not run on stitch-1: the top's whole sign-off, and every own check that reads a
 top sign-off run (drop, SRAM power, flat timing on sign-off parasitics). The
 top's figures above are flow figures.

@@ -102,3 +102,4 @@ stitch-1,pcm_missbuf,final,57.2,0.0,12.8,n/a,0,n/a,scan chains ordered by clock 
 stitch-1,pcm_top,final,48.1,0.0,14.2,n/a,0,n/a,scan chains ordered by clock root (30 clk roots): 60,402 cells (60,473 by make cell-classes) against 78,758; hold cells 5,044 against 23,847 (723 on scan inputs against 18,668); scan shift PASS; flat timing with the flow's extraction (estimate) func SS +38 ps FF hold +13 ps; clk insertion 578 ps SS 357 ps FF (estimate); whole design 153,133 cells
 signoff-14,pcm_slice,signoff,91.6,n/a,13.0,n/a,0,7054.6,whole run with --record on stitch-1, from a clone whose flow, RTL and constraints equal 5cdd9c0; SIGNOFF PASS (28 passed) in 39 min; drop 0.38%
 signoff-14,pcm_missbuf,signoff,67.3,n/a,12.7,n/a,0,10809.3,whole run with --record on stitch-1, from the same clone; SIGNOFF PASS (28 passed) in 42 min; drop 0.34%
+timing-1,pcm_top,signoff,43.8,n/a,13.9,n/a,n/a,n/a,partial run (--only slack,parasitics) on stitch-1's top from the clone of signoff-14, stopped after the functional mode at SS and FF: setup +43.8 ps (flash_cmd_ready to u_flash_queue.queue_head_valid), hold +13.9 ps (scan link in u_write_buffer.g_group[1]); no check judged, scan shift mode not timed

@@ -36,9 +36,10 @@ another (`5cdd9c0`), because a scan link between two gates' trees took a hold
 cell: on the same synthesis (run stitch-1) the design falls from 173,881 to
 153,133 cells, the top from 78,829 to 60,473. The partitions of stitch-1 pass
 their whole sign-off (signoff-14: setup +91.6 ps slice, +67.3 ps miss buffer);
-the top of stitch-1 has flow and own-check figures only (setup +48.1 ps and
-hold +14.2 ps in the flow, flat timing with the flow's extraction +38 ps), so
-this commit's layouts are not signed off at the top. `runs/signoff.csv` holds
+the top of stitch-1 has flow and own-check figures and a partial sign-off
+run only (setup +48.1 ps and hold +14.2 ps in the flow; +43.8 ps and +13.9 ps
+in the functional mode of the partial run timing-1), so this commit's layouts
+are not signed off at the top. `runs/signoff.csv` holds
 signoff-14's partition figures and signoff-13's top figures.
 
 Figures below come from signoff-13 at `b880f5f` and the own checks on it,
