@@ -103,3 +103,7 @@ stitch-1,pcm_top,final,48.1,0.0,14.2,n/a,0,n/a,scan chains ordered by clock root
 signoff-14,pcm_slice,signoff,91.6,n/a,13.0,n/a,0,7054.6,whole run with --record on stitch-1, from a clone whose flow, RTL and constraints equal 5cdd9c0; SIGNOFF PASS (28 passed) in 39 min; drop 0.38%
 signoff-14,pcm_missbuf,signoff,67.3,n/a,12.7,n/a,0,10809.3,whole run with --record on stitch-1, from the same clone; SIGNOFF PASS (28 passed) in 42 min; drop 0.34%
 timing-1,pcm_top,signoff,43.8,n/a,13.9,n/a,n/a,n/a,partial run (--only slack,parasitics) on stitch-1's top from the clone of signoff-14, stopped after the functional mode at SS and FF: setup +43.8 ps (flash_cmd_ready to u_flash_queue.queue_head_valid), hold +13.9 ps (scan link in u_write_buffer.g_group[1]); no check judged, scan shift mode not timed
+cts-4a,pcm_top,clock_tree,-32.6,-154.3,9.6,n/a,n/a,10591.3,trial on stitch-1's placed top (scripts/clock_gate_copies.tcl with 144 registers a gate; -max_skew 30): 26 gates split into 128; builder latency 268.3 to 580.4 ps; mean arrival at the top's flops 594.7 ps against the stock tree's 583.4 ps (placement parasitics, estimate); not kept
+cts-4b,pcm_top,clock_tree,5.3,0.0,10.2,n/a,n/a,10482.9,trial on stitch-1's placed top with -max_skew 30 -no_timing: builder latency 257.9 to 598.1 ps; mean at the top's flops 613.1 ps; not kept
+cts-4c,pcm_top,clock_tree,-60.4,-289.5,10.0,n/a,n/a,10570.7,trial with gate copies and -no_timing: builder latency 297.2 to 634.7 ps; mean at the top's flops 654.4 ps; not kept
+cts-4d,pcm_top,clock_tree,14.1,0.0,10.0,n/a,n/a,10435.9,trial with -max_skew 400 -no_timing: the tree is still balanced; builder latency 259.4 to 568.8 ps; mean at the top's flops 566.4 ps; not kept

@@ -120,7 +120,9 @@ Open:
 - the final total of 153,133 cells in stitch-1 (173,881 in route-9) against
   the requirement's estimate of about 116,000 (`targets-cells`)
 - the clock insertion over the specification's budget (`targets-clock-trees`;
-  three attempts at a shorter top tree are in `runs/2026-12-21-top-clock-tree.rst`)
+  three attempts at a shorter top tree are in `runs/2026-12-21-top-clock-tree.rst`,
+  and a fourth, copies of the large clock gates, with a trace of the latest
+  branch in `runs/2026-12-22-clock-gate-copies.rst`)
 - six surviving mutants, none of which changes a port where the interface
   gives it a meaning or a bound (`mutant-survivors`)
 
