@@ -232,20 +232,23 @@ neighbours' registers by that mean, because any difference between the two
 arrivals is taken from one side of each port path and given to the other. The hand-off Liberty models time the
 ports from the clock port, so they contain the insertion.
 
-Inside the block, the registers are balanced within the specification's budget
-(Clock tree, Skew and insertion budget). The spread within each level is 38.3
-ps at most at SS (the top's flops) and 20.9 ps at FF, and the levels' mean
-``clk`` arrivals lie within 21.6 ps of each other at SS. SRAM clock pins are
+Inside the block, skew is judged against the specification's budget (Clock
+tree, Skew and insertion budget) over the flops of each level or partition
+copy. From the table: the top's flops spread 42.1 ps at SS, within the 50 ps
+budget, and 39.0 ps at FF, over the 30 ps budget; the miss buffer's 19.8 and
+11.8 ps; the slices' copies together 19.8 and 16.1 ps. The levels' mean
+``clk`` arrivals lie within 22.1 ps of each other at SS. SRAM clock pins are
 left out of the skew, because each hangs behind its own clock gate and is timed
 with that lag, and so is the divider's register, whose early clock is part of
 ``clk_sensor``'s insertion. The SRAM figure rests on the typical-only SRAM views
 and is an estimate.
 
-The insertion itself misses that budget. ``clk`` reaches the slices' flops after
-up to 728.7 ps at SS and 452.9 ps at FF, and ``clk_sensor`` after 697.4 and
-427.6 ps, against 500 ps and 300 ps. Only ``hclk`` meets it. The sign-off timing
-and the flat timing already count this insertion with its derate, but it is an
-open item.
+The insertion misses its budget too. ``clk`` reaches the slices' flops after up
+to 611.4 ps at SS and the top's after up to 384.4 ps at FF, and ``clk_sensor``
+reaches its flops after 721.9 and 446.9 ps, against 500 ps and 300 ps. Only
+``hclk`` meets it. The sign-off timing and the flat timing already count this
+insertion with its derate, and every port budget is met with it, but both
+figures are open items (``targets-clock-trees``).
 
 Port timing
 -----------

@@ -1178,12 +1178,12 @@ utilization at the start of placement  53%                    52.9% slice, 52.9%
 cells, placed                          \-                     16,670 slice, 17,650 miss buffer      ``make place-LEVEL``
 setup slack at SS, placed              0 ps                   +53.0 ps slice, +51.1 ps miss buffer  ``make place-LEVEL``
 cells, routed with hold repair         \-                     17,724 slice, 24,118 miss buffer      ``make final-LEVEL`` (hold-4)
-setup slack at SS, routed              0 ps                   +107 ps slice, +87 ps miss buffer,    signoff-12 (route-9), signoff-11
-                                                              +10 ps top                            (route-8, top)
+setup slack at SS, routed              0 ps                   +107.3 ps slice, +86.8 ps miss        signoff-13 (route-9)
+                                                              buffer, +46.9 ps top
 die                                    2:1                    580.64 x 290.32 um, fixed at freeze   ``flow/settings.tcl``
-static IR, top                         2.5%                   1.39% VDD, 1.33% VSS                  signoff-11, route-8
-static IR, each partition              0.5%                   0.34% slice, 0.28% miss buffer        signoff-12, route-9
-static IR, core rails summed           3%                     1.73% VDD through a slice             ``make check-targets``, signoff-11
-static IR, sensor rail                 2%                     0.31%                                 signoff-11
+static IR, top                         2.5%                   1.50% VDD, 1.53% VSS                  signoff-13, route-9
+static IR, each partition              0.5%                   0.34% slice, 0.28% miss buffer        signoff-13, route-9
+static IR, core rails summed           3%                     1.83% through a slice                 ``make check-targets``, signoff-13
+static IR, sensor rail                 2%                     0.31%                                 signoff-13
 SRAM power, highest                    3 mW                   1.333 mW (PLRU file), estimate        ``make check-targets``
 =====================================  =====================  ====================================  ==================================
