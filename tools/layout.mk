@@ -115,9 +115,18 @@ LAYOUT_CELL_GDS := $(foreach flavor,R L SL,$(LAYOUT_KIT)/gds/asap7sc7p5t_28_$(fl
 LAYOUT_EMPTY_CELLS := fake.*|pcm_thermal_sensor
 LAYOUT_BLOCKS_pcm_top := $(LAYOUT_PARTITIONS)
 
+# The stream reruns when its inputs' content changes, not their dates, as
+# the stages do: a fresh checkout leaves every GDS in place.
 define layout_gds
-$(LAYOUT_BUILD)/$(1)/final/$(1).gds: $(LAYOUT_BUILD)/$(1)/layout/final.odb flow/stream.py \
-    $(foreach block,$(LAYOUT_BLOCKS_$(1)),$(LAYOUT_BUILD)/$(block)/final/$(block).gds $(LAYOUT_BUILD)/$(block)/layout/abstract.odb)
+$(LAYOUT_BUILD)/$(1)/layout/gds.sha256: layout-force $(LAYOUT_BUILD)/$(1)/layout/final.sha256 \
+    $(foreach block,$(LAYOUT_BLOCKS_$(1)),$(LAYOUT_BUILD)/$(block)/final/$(block).gds $(LAYOUT_BUILD)/$(block)/layout/abstract.sha256)
+	@{ sha256sum flow/stream.py $(LAYOUT_BUILD)/$(1)/layout/final.sha256 \
+	     $(foreach block,$(LAYOUT_BLOCKS_$(1)),$(LAYOUT_BUILD)/$(block)/final/$(block).gds $(LAYOUT_BUILD)/$(block)/layout/abstract.sha256); \
+	   echo 'empty cells $(LAYOUT_EMPTY_CELLS)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "layout: inputs of $(1) gds changed"; fi
+
+$(LAYOUT_BUILD)/$(1)/final/$(1).gds: $(LAYOUT_BUILD)/$(1)/layout/gds.sha256 | $(LAYOUT_BUILD)/$(1)/layout/final.odb \
+    $(foreach block,$(LAYOUT_BLOCKS_$(1)),$(LAYOUT_BUILD)/$(block)/layout/abstract.odb)
 	@echo "layout: $(1) gds"
 	@$$(PYTHON_EXE) flow/stream.py --top $(1) --def $(LAYOUT_BUILD)/$(1)/final/$(1).def --out $$@ \
 	  --technology $(LAYOUT_KIT)/KLayout/asap7.lyt --empty '$(LAYOUT_EMPTY_CELLS)' \
@@ -131,10 +140,17 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_gds,$(level))))
 
 # Constraints of each mode resolved on the final layout, with every port
 # budget naming its reference clock pin, for tools without the helper
-# procedures that the SDC sources
+# procedures that the SDC sources. They too are made again only when their
+# inputs' content changes.
 LAYOUT_MODES := func scan_shift
 define layout_resolved_sdc
-$(LAYOUT_BUILD)/$(1)/final/$(1)_$(2)_resolved.sdc: $(LAYOUT_BUILD)/$(1)/layout/final.odb flow/resolve_sdc.tcl
+$(LAYOUT_BUILD)/$(1)/layout/resolve_$(2).sha256: layout-force $(LAYOUT_BUILD)/$(1)/layout/final.sha256 \
+    $(LAYOUT_BUILD)/$(1)/synth/$(1)$(if $(filter func,$(2)),,_$(2)).sdc
+	@sha256sum $(LAYOUT_COMMON) flow/resolve_sdc.tcl $(LAYOUT_BUILD)/$(1)/layout/final.sha256 \
+	  $(LAYOUT_BUILD)/$(1)/synth/$(1)$(if $(filter func,$(2)),,_$(2)).sdc > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "layout: inputs of $(1) $(2) constraints changed"; fi
+
+$(LAYOUT_BUILD)/$(1)/final/$(1)_$(2)_resolved.sdc: $(LAYOUT_BUILD)/$(1)/layout/resolve_$(2).sha256 | $(LAYOUT_BUILD)/$(1)/layout/final.odb
 	@echo "layout: $(1) $(2) constraints resolved"
 	@LEVEL=$(1) SDC=$(LAYOUT_BUILD)/$(1)/synth/$(1)$(if $(filter func,$(2)),,_$(2)).sdc RESOLVED_SDC=$$@ \
 	  $(LAYOUT_ROUTER) flow/resolve_sdc.tcl > $(LAYOUT_BUILD)/$(1)/layout/resolve_$(2).log 2>&1 \
