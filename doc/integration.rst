@@ -428,9 +428,9 @@ each copy placed as in the top's layout.
 =================  ===============================  ========================================
 level              drc and lvs                      run
 =================  ===============================  ========================================
-``pcm_slice``      pass                             signoff-13 and release-1 on route-9, whole runs
-``pcm_missbuf``    pass                             signoff-13 and release-1 on route-9, whole runs
-``pcm_top``        pass, drc 3 of 3 and lvs 7 of 7  signoff-13 on route-9, whole run
+``pcm_slice``      pass                             signoff-13 and release-2 on route-9, whole runs
+``pcm_missbuf``    pass                             signoff-13 and release-2 on route-9, whole runs
+``pcm_top``        pass, drc 3 of 3 and lvs 7 of 7  signoff-13 and release-2 on route-9, whole runs
                    items
 =================  ===============================  ========================================
 
@@ -578,7 +578,10 @@ key                       item
                           against the specification's 500 ps, and 384 ps at FF against 300 ps.
 ========================  ==========================================================================
 
-Every level of the layouts of route-9 passes its whole sign-off run
-(signoff-13). The top's release run has not been made. The flow of the
-current commit builds the layouts of stitch-1, whose partitions pass their
-whole runs (signoff-14) and whose top has not had its whole sign-off run.
+Release 1.0 is commit ``b76b9d2``, the layouts of route-9: every level passes
+``signoff run --release`` from a clean checkout at that commit (release-2),
+with every figure that signoff-13 recorded repeated, and ``make handoff``
+there builds the views described above. Use that commit for integration. The
+flow of later commits builds the layouts of stitch-1, whose partitions pass
+their whole runs (signoff-14) and whose top has not had its whole sign-off
+run, so they are not released.

@@ -107,3 +107,7 @@ cts-4a,pcm_top,clock_tree,-32.6,-154.3,9.6,n/a,n/a,10591.3,trial on stitch-1's p
 cts-4b,pcm_top,clock_tree,5.3,0.0,10.2,n/a,n/a,10482.9,trial on stitch-1's placed top with -max_skew 30 -no_timing: builder latency 257.9 to 598.1 ps; mean at the top's flops 613.1 ps; not kept
 cts-4c,pcm_top,clock_tree,-60.4,-289.5,10.0,n/a,n/a,10570.7,trial with gate copies and -no_timing: builder latency 297.2 to 634.7 ps; mean at the top's flops 654.4 ps; not kept
 cts-4d,pcm_top,clock_tree,14.1,0.0,10.0,n/a,n/a,10435.9,trial with -max_skew 400 -no_timing: the tree is still balanced; builder latency 259.4 to 568.8 ps; mean at the top's flops 566.4 ps; not kept
+release-2,pcm_slice,signoff,107.3,n/a,13.0,n/a,0,7062.4,release 1.0: make signoff SIGNOFF_FLAGS=--release from a clean checkout at b76b9d2 on route-9; SIGNOFF PASS (29 passed; record 18 of 18) in 46 min; drop 0.34%
+release-2,pcm_missbuf,signoff,86.8,n/a,12.0,n/a,0,10921.9,release 1.0 from the same checkout; SIGNOFF PASS (29 passed; record 18 of 18) in 49 min; drop 0.28%
+release-2,pcm_top,signoff,46.9,n/a,12.4,n/a,0,87498.6,release 1.0 from the same checkout; SIGNOFF PASS (32 passed; record 19 of 19; levels 2 of 2; faults 5 of 5) in 4 h 16 min; drop VDD 1.50% VSS 1.53% sensor 0.31%; power 77.2 mW; 38 hand-off views built at b76b9d2
+flat-14,pcm_top,flat,42.0,0.0,12.0,n/a,n/a,n/a,make signoff's own checks on release-2 at b76b9d2: flat timing PASS func SS setup +42 ps hold +32 ps; FF hold +12 ps; clock offsets 22 ps SS and 9 ps FF; scan shift PASS at every level; four-state PASS; check-targets FAIL on cells (173,881) and clock trees (clk 611 ps SS, 384 ps FF, 39 ps over the top's flops at FF), the rest pass

@@ -13,7 +13,7 @@ ASAP7 for 1.0 GHz at the SS corner as three levels: `pcm_top`, `pcm_slice`
 
 ![Routed top level](doc/layout.png)
 
-**Status: every level signed off at `b880f5f` (route-9); the top of this commit's flow (stitch-1) not yet; release 1.0 not yet made.**
+**Status: release 1.0 is commit `b76b9d2` (the layouts of route-9), SIGNOFF PASS at every level under `signoff run --release` from a clean checkout (run release-2). Two of the specification's own targets stay missed: cells and clock insertion. The top of this commit's flow (stitch-1) is not yet signed off.**
 The RTL was frozen at commit `a342397`, and the die outline is fixed at
 580.64 x 290.32 um (derived in `doc/specification.rst`, Die). One RTL change
 followed, with a design review as its reason: the top now has 34 `clk` scan
@@ -21,15 +21,17 @@ chains (74 scan ports in all), so that every `clk` chain of the block holds 527
 to 560 flops (`a122443`). The flow lets hold repair alone use the kit's
 hold-delay cells, as the specification asks (`fac1690`).
 
-`make signoff` from a clean checkout at `b880f5f`, on the layouts of route-9,
-gave SIGNOFF PASS for `pcm_slice`, `pcm_missbuf` and `pcm_top` (run
-signoff-13, 4 h 6 min for the top, the three levels side by side). The own
-checks on that run pass, targets apart: scan shift of every chain, the
-four-state run and flat timing at SS and FF in both modes. The target script
-fails on the two pending targets, cells and clock insertion. Both partitions
-also pass `signoff run --release` on the same layouts (release-1). The top's
-release run, which needs the figures that signoff-13 recorded, has not been
-made.
+Release 1.0: `make signoff SIGNOFF_FLAGS=--release` from a clean checkout at
+`b76b9d2`, on the layouts of route-9, gave SIGNOFF PASS for `pcm_slice` (29
+checks passed), `pcm_missbuf` (29) and `pcm_top` (32, its levels check and
+five planted faults among them), each with its record check passing: every
+figure came out as `make signoff --record` had written it in signoff-13 at
+`b880f5f`, the commit before (run release-2, 4 h 16 min for the top;
+`runs/2026-12-22-release-1.0.rst`). The own checks on that run pass, targets
+apart: scan shift of every chain, the four-state run and flat timing at SS and
+FF in both modes. The target script fails on the two pending targets, cells and
+clock insertion, so `make signoff` exits 1 there. `make handoff` at the same
+commit builds the 38 hand-off views from those layouts.
 
 Since then the flow stitches each scan chain one clock gate's flops after
 another (`5cdd9c0`), because a scan link between two gates' trees took a hold
@@ -42,9 +44,9 @@ in the functional mode of the partial run timing-1), so this commit's layouts
 are not signed off at the top. `runs/signoff.csv` holds
 signoff-14's partition figures and signoff-13's top figures.
 
-Figures below come from signoff-13 at `b880f5f` and the own checks on it,
-unless a row names another run; the testbench figures from the RTL and cases
-of this commit.
+Figures below come from release 1.0 (release-2 at `b76b9d2`, each equal to
+signoff-13's) and the own checks on it, unless a row names another run; the
+testbench figures from the RTL and cases of this commit.
 
 For chip integration, `doc/integration.rst` gives the neighbours' contracts,
 the port and clock budgets, the bump sites, the physical checks and the
@@ -55,24 +57,24 @@ tools without the sign-off command's helper.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock at SS, 0.63 V, 100 C | 1.0 GHz | setup slack +107.3 ps slice, +86.8 ps miss buffer, +46.9 ps top | signoff-13 |
-| hold | 0 ps or more | +13.0 ps slice, +12.0 ps miss buffer, +12.4 ps top | signoff-13 |
+| clock at SS, 0.63 V, 100 C | 1.0 GHz | setup slack +107.3 ps slice, +86.8 ps miss buffer, +46.9 ps top | release-2 |
+| hold | 0 ps or more | +13.0 ps slice, +12.0 ps miss buffer, +12.4 ps top | release-2 |
 | hit latency | 10 cycles at most | 9 cycles | testbench `+test=latency` |
 | read latency | 5 cycles at most | 2 cycles | testbench `+test=latency` |
 | throughput | 64 GB/s | 64.00 GB/s | testbench `+test=workload` |
-| cells | about 116,000 | 116,735 synthesized; 173,881 in the final layouts of route-9, 153,133 in those of stitch-1 (the top's setup repair, hold cells, scan enable trees, port buffers, clock trees; specification, Cells added by the layout) | `make synth-LEVEL`, `make check-targets` on signoff-13, `make cell-classes` on route-9 and stitch-1 |
+| cells | about 116,000 | 116,735 synthesized; 173,881 in the final layouts of route-9, 153,133 in those of stitch-1 (the top's setup repair, hold cells, scan enable trees, port buffers, clock trees; specification, Cells added by the layout) | `make synth-LEVEL`, `make check-targets` on release-2, `make cell-classes` on route-9 and stitch-1 |
 | SRAM macros | 35 | 35 | `make check-targets` |
 | partition utilization at placement | 53% | 52.9% slice, 52.9% miss buffer | `make check-targets` |
 | outline | 2:1 | 580.64 x 290.32 um, fixed at freeze | `doc/specification.rst` |
-| SLVT share | 35% at most | 1.7% slice, 0.3% miss buffer, 2.1% top | `make check-targets` on signoff-13 |
-| static IR drop, partitions | 0.5% each | 0.34% slice, 0.28% miss buffer | signoff-13 |
-| static IR drop, top | 2.5% each core rail | 1.50% `VDD`, 1.53% `VSS` | signoff-13 |
-| static IR drop, core rails summed, and sensor rail | 3%, 2% | 1.83% at most; sensor rails 0.31% | `make check-targets` on signoff-13 |
-| SRAM power | 3 mW each | 1.333 mW worst (the slice's PLRU file) (estimate: typical-only SRAM views) | `make check-targets` on signoff-13 |
-| clock insertion and skew | 500 ps and 50 ps at SS, 300 ps and 30 ps at FF | `clk` reaches a flop after up to 611 ps at SS and 384 ps at FF, and spreads 39 ps over the top's flops at FF (fails); 42 ps over them at SS | `make check-targets` on flat-13 |
-| scan shift | every chain, `clk` chains within 10% of each other | 74 chains at the top, 6 in the slice, 14 in the miss buffer, every `clk` chain 527 to 560 flops, shift in exactly their length through the final netlists | `make check-LEVEL-scan-shift` on signoff-13 |
-| no unknown control output after reset | none | 0 over 2,571 `clk` and 641 `hclk` cycles | `make check-pcm_top-four-state` on signoff-13 |
-| flat timing across the levels | met, levels' clocks within 50 ps | setup +42 ps (SS), hold +12 ps (FF), clock offset 22 ps at SS and 9 ps at FF | flat-13 |
+| SLVT share | 35% at most | 1.7% slice, 0.3% miss buffer, 2.1% top | `make check-targets` on release-2 |
+| static IR drop, partitions | 0.5% each | 0.34% slice, 0.28% miss buffer | release-2 |
+| static IR drop, top | 2.5% each core rail | 1.50% `VDD`, 1.53% `VSS` | release-2 |
+| static IR drop, core rails summed, and sensor rail | 3%, 2% | 1.83% at most; sensor rails 0.31% | `make check-targets` on release-2 |
+| SRAM power | 3 mW each | 1.333 mW worst (the slice's PLRU file) (estimate: typical-only SRAM views) | `make check-targets` on release-2 |
+| clock insertion and skew | 500 ps and 50 ps at SS, 300 ps and 30 ps at FF | `clk` reaches a flop after up to 611 ps at SS and 384 ps at FF, and spreads 39 ps over the top's flops at FF (fails); 42 ps over them at SS | `make check-targets` on flat-14 |
+| scan shift | every chain, `clk` chains within 10% of each other | 74 chains at the top, 6 in the slice, 14 in the miss buffer, every `clk` chain 527 to 560 flops, shift in exactly their length through the final netlists | `make check-LEVEL-scan-shift` on release-2 |
+| no unknown control output after reset | none | 0 over 2,571 `clk` and 641 `hclk` cycles | `make check-pcm_top-four-state` on release-2 |
+| flat timing across the levels | met, levels' clocks within 50 ps | setup +42 ps (SS), hold +12 ps (FF), clock offset 22 ps at SS and 9 ps at FF | flat-14 |
 
 Run names are those of `runs/runs.csv`, whose records in `runs/` give the
 causes, fixes and report lines; `runs/signoff.csv` holds the figures that the
@@ -97,10 +99,10 @@ Closed:
   balanced across the levels, placement, clock trees balanced between the
   levels, routing, hold repair with the hold-delay cells, the top's repair
   stage and GDS of every level, with the partitions' GDS merged into the top's
-- the whole sign-off of every level from a clean checkout at `b880f5f`
-  (`make signoff`, SIGNOFF PASS at all three levels, signoff-13), with the
-  top's drop within its share, and the release runs of both partitions
-  (release-1)
+- release 1.0 at `b76b9d2`: `make signoff SIGNOFF_FLAGS=--release` from a
+  clean checkout, SIGNOFF PASS at all three levels with every recorded figure
+  repeated (release-2), after the whole sign-off with `--record` from a clean
+  checkout at `b880f5f` (signoff-13); the hand-off views built at that commit
 - the four-state simulation, the scan shift of every chain of every level,
   flat timing across the levels, and the cells of every level by class
   (`make cell-classes`)
@@ -112,11 +114,8 @@ Closed:
 
 Open:
 
-- release 1.0: the top's `signoff run --release` and a clean-checkout
-  `make signoff` at the release commit, either on route-9 at `b76b9d2`,
-  whose `runs/signoff.csv` holds signoff-13's figures of every level, or on
-  stitch-1 once its top has a whole run with `--record`
-- the top's whole sign-off on stitch-1, this commit's layouts
+- the top's whole sign-off on stitch-1, this commit's layouts, with
+  `--record`, and a release after it
 - the final total of 153,133 cells in stitch-1 (173,881 in route-9) against
   the requirement's estimate of about 116,000 (`targets-cells`)
 - the clock insertion over the specification's budget (`targets-clock-trees`;
