@@ -25,8 +25,8 @@ Release 1.0: `make signoff SIGNOFF_FLAGS=--release` from a clean checkout at
 `b76b9d2`, on the layouts of route-9, gave SIGNOFF PASS for `pcm_slice` (29
 checks passed), `pcm_missbuf` (29) and `pcm_top` (32, its levels check and
 five planted faults among them), each with its record check passing: every
-figure came out as `make signoff --record` had written it in signoff-13 at
-`b880f5f`, the commit before (run release-2, 4 h 16 min for the top;
+figure came out as `make signoff SIGNOFF_FLAGS=--record` had written it in
+signoff-13 at `b880f5f`, the commit before (run release-2, 4 h 16 min for the top;
 `runs/2026-12-22-release-1.0.rst`). The own checks on that run pass, targets
 apart: scan shift of every chain, the four-state run and flat timing at SS and
 FF in both modes. The target script fails on the two pending targets, cells and
