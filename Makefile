@@ -86,6 +86,12 @@ ci-function-$(1):
 endef
 $(foreach level,$(LEVELS),$(eval $(call ci_function_level,$(level))))
 
+# The AHB slave at power-up, alone on its segment, from pending address
+# phases (a Verilator run of the top's RTL with its own bench)
+.PHONY: check-pcm_top-ahb-power-up
+check-pcm_top-ahb-power-up:
+	scripts/ahb_power_up.sh
+
 # Continuous integration: the slice through placement, its netlist proved
 # against the RTL, and every level's constraints judged before routing
 ci-flow:

@@ -6,8 +6,8 @@ independent passes (ordinary operation, limits with errors and mode changes, and
 the budgets), and each finding below was shown with a failing case. The plan was
 then fixed, and no requirement was eased. Rows R1 to R12 and the minor rows are
 the findings of that review. Rows D1 to D6 are cases found after it and settled
-as design decisions before the RTL was written. Row L1 was found by a review
-of the implemented design after RTL freeze. The last column names the test
+as design decisions before the RTL was written. Rows L1 and L2 were found by
+reviews of the implemented design after RTL freeze. The last column names the test
 or run that covers each row. A testbench run is named by its plusarg
 (``test=directed``), with the case inside it in parentheses.
 
@@ -128,6 +128,11 @@ L1   The top's 24 ``clk`` chains held 775 and 776  minor     The top has 34 ``cl
      flops against the partitions' 527 to 560, so            flops), and every ``clk`` chain of the        which fails when the ``clk`` chains
      every scan load took 776 shift cycles where             block lies within 10% of every other.         of the levels differ by more than
      the slices need 560.                                                                                  10%
+L2   With ``hready`` taken from the block's own    serious   Until the release has passed the AHB reset    ``make check-pcm_top-ahb-power-up``
+     ``hreadyout``, a power-up pending address               synchronizer's second flop, the slave drops   (pending CONTROL and OT_THRESHOLD
+     phase held ``hreadyout`` low through the                an address phase that it did not load at the  writes at power-up), ``test=reset_ahb``
+     reset and was performed after it as a                   edge before while ``hready`` is low.          (write in the first cycle after
+     write that no master started.                                                                         ``hresetn``)
 ===  ============================================  ========  ============================================  ====================================
 
 Open weaknesses

@@ -163,8 +163,8 @@ wrapper                                                         ports and behavi
 ``pcm_clock_mux``                                               ``clk_functional``, ``clk_test``, ``select_test``, ``clk_out``,
                                                                 from kit cells
 ``pcm_sync``                                                    ``clk``, ``d``, ``q`` of ``WIDTH`` bits, two flops without reset
-``pcm_reset_sync``                                              ``clk``, ``async_reset_n``, ``reset_n``, see `Reset
-                                                                synchronizers`_
+``pcm_reset_sync``                                              ``clk``, ``async_reset_n``, ``released``, ``reset_n``, see
+                                                                `Reset synchronizers`_
 ==============================================================  ================================================================
 
 The simulation models in ``models/`` stand in for the kit's SRAM models, because
@@ -540,7 +540,9 @@ no ASAP7 scan flop has an asynchronous one. ``pcm_reset_sync`` is two flops with
 an asynchronous reset, asserted by its input low and released on the clock,
 followed by two unscanned flops with no reset. Only the last flop's output
 (``reset_n``) drives synchronous resets and gates the ready outputs, so both the
-assertion and the release of a reset reach every register on a clock edge.
+assertion and the release of a reset reach every register on a clock edge. The
+second flop's output (``released``) rises after the second edge that follows the
+release; the AHB slave alone reads it (see `AHB reset`_).
 ``reset_n`` falls after the second rising edge that follows the assertion of the
 input, and rises after the fourth that follows its release. An asynchronous
 assertion that reached synchronous-reset logic directly would arrive unevenly
@@ -630,9 +632,14 @@ assertion is abandoned along with the master's.
 The address-phase capture registers of the AHB slave are outside any reset. A
 transfer that the master starts while the synchronized ``hresetn`` is still
 asserted (in the first four cycles after release, with ``hready`` high from
-another slave) is captured, ``hreadyout`` is held low in its data phase, and the
-transfer is performed in the first cycle after the reset ends. With no captured
-transfer, ``hreadyout`` is high during reset. An AHB transfer is never silently
+another slave or from the block's own ``hreadyout``) is captured, ``hreadyout``
+is held low in its data phase, and the transfer is performed in the first cycle
+after the reset ends. Until the release of ``hresetn`` has reached ``released``,
+the slave drops an address phase that it did not load at the edge before while
+``hready`` is low, so a power-up value of these registers neither holds
+``hreadyout`` low nor is performed. With no captured transfer, ``hreadyout`` is
+high during reset from the third ``hclk`` edge of the reset, also where
+``hready`` is the block's own ``hreadyout``. An AHB transfer is never silently
 lost.
 
 Modes

@@ -6,6 +6,7 @@ module pcm_ahb_registers
   // AHB side
   input  logic                        hclk,
   input  logic                        ahb_reset_n,
+  input  logic                        ahb_released,
   /* verilator lint_off UNUSEDSIGNAL */
   // The slave decodes haddr[7:2] only and ignores the burst, protection and lock attributes
   input  logic [31:0]                 haddr,
@@ -52,6 +53,7 @@ module pcm_ahb_registers
 
   // Address phase
   logic                        bus_pending;
+  logic                        bus_loaded;
   logic                        bus_write;
   logic                        bus_word;
   logic [5:0]                  bus_offset;
@@ -88,13 +90,22 @@ module pcm_ahb_registers
   logic [SENSOR_CODE_BITS-1:0] answer_voltage;
 
   // Capture the address phase. These registers stay outside the reset, so that a
-  // transfer started during hresetn is held with hreadyout low and completed after it.
+  // transfer started while the synchronized reset is still asserted is held with
+  // hreadyout low and performed after it. Before hresetn's release has passed the
+  // synchronizer's two stages (ahb_released low), an address phase that was not
+  // loaded at the edge before is dropped while hready is low: a power-up value can
+  // then neither hold hreadyout low through the reset, when hready follows
+  // hreadyout, nor be performed as a transfer. A transfer loaded at the first edge
+  // after the release meets ahb_released high two edges later, and is kept.
   always_ff @(posedge hclk) begin
+    bus_loaded <= hready;
     if (hready) begin
       bus_pending <= hsel && htrans[1];
       bus_write   <= hwrite;
       bus_word    <= (hsize == 3'b010);
       bus_offset  <= haddr[7:2];
+    end else if (!bus_loaded && !ahb_released) begin
+      bus_pending <= 1'b0;
     end
   end
 

@@ -3,13 +3,15 @@
 module pcm_reset_sync (
   input  logic clk,
   input  logic async_reset_n,
+  output logic released,
   output logic reset_n
 );
 
   logic [1:0] release_stage;
   logic [1:0] retime_stage;
 
-  // Release on clk, assert at once
+  // Release on clk, assert at once. The second stage's output, released, rises
+  // after the second edge that follows the release.
   always_ff @(posedge clk or negedge async_reset_n) begin
     if (!async_reset_n) begin
       release_stage <= 2'b00;
@@ -23,6 +25,7 @@ module pcm_reset_sync (
     retime_stage <= {retime_stage[0], release_stage[1]};
   end
 
-  assign reset_n = retime_stage[1];
+  assign released = release_stage[1];
+  assign reset_n  = retime_stage[1];
 
 endmodule

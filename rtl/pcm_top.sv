@@ -82,6 +82,7 @@ module pcm_top
   // Resets and clocks
   logic                       reset_n;
   logic                       ahb_reset_n;
+  logic                       ahb_released;
   logic                       ahb_reset_n_core;
   logic                       reset_n_delayed;
   logic                       epoch;
@@ -220,23 +221,28 @@ module pcm_top
   logic                       sensor_alarm;
 
   // Synchronize the resets
+  /* verilator lint_off PINCONNECTEMPTY */
   pcm_reset_sync u_core_reset (
     .clk           (clk),
     .async_reset_n (rst_n),
+    .released      (),
     .reset_n       (reset_n)
   );
 
   pcm_reset_sync u_ahb_reset (
     .clk           (hclk),
     .async_reset_n (hresetn),
+    .released      (ahb_released),
     .reset_n       (ahb_reset_n)
   );
 
   pcm_reset_sync u_sensor_reset (
     .clk           (clk_sensor),
     .async_reset_n (rst_n),
+    .released      (),
     .reset_n       (sensor_reset_n)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // Delay the core reset equally to every partition
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_partition_reset
@@ -726,6 +732,7 @@ module pcm_top
   pcm_ahb_registers u_ahb_registers (
     .hclk                 (hclk),
     .ahb_reset_n          (ahb_reset_n),
+    .ahb_released         (ahb_released),
     .haddr                (haddr),
     .htrans               (htrans),
     .hwrite               (hwrite),

@@ -162,6 +162,14 @@ patch = "tests/cases/faults/alarm_without_reset.patch"
 command = "make -s check-pcm_top-four-state"
 says = "control outputs: ot_alarm unknown"
 
+# AHB slave at power-up, alone on its segment, with the drop of an address
+# phase that was never loaded taken out of the slave
+[[fault]]
+name = "ahb_pending_through_reset"
+patch = "tests/cases/faults/ahb_pending_through_reset.patch"
+command = "make -s check-pcm_top-ahb-power-up"
+says = "hreadyout is 0 at hclk edge"
+
 # Floorplan check, with the sensor moved 6 um west of its planned centre in
 # a copy of the placed DEF, the database marked old so that make keeps it
 [[fault]]
