@@ -6,7 +6,7 @@ independent passes (ordinary operation, limits with errors and mode changes, and
 the budgets), and each finding below was shown with a failing case. The plan was
 then fixed, and no requirement was eased. Rows R1 to R12 and the minor rows are
 the findings of that review. Rows D1 to D6 are cases found after it and settled
-as design decisions before the RTL was written. Rows L1 and L2 were found by
+as design decisions before the RTL was written. Rows L1 to L3 were found by
 reviews of the implemented design after RTL freeze. The last column names the test
 or run that covers each row. A testbench run is named by its plusarg
 (``test=directed``), with the case inside it in parentheses.
@@ -133,6 +133,10 @@ L2   With ``hready`` taken from the block's own    serious   Until the release h
      phase held ``hreadyout`` low through the                an address phase that it did not load at the  writes at power-up), ``test=reset_ahb``
      reset and was performed after it as a                   edge before while ``hready`` is low.          (write in the first cycle after
      write that no master started.                                                                         ``hresetn``)
+L3   After back-pressure on ``flash_cmd_ready``,   minor     The command register loads only while empty   every run, whose flash model fails two
+     two flash commands left on consecutive                  and stays empty for the cycle after each      commands taken on consecutive edges;
+     edges.                                                  transfer.                                     ``test=cases``
+                                                                                                           (``flash_commands_after_back_pressure``)
 ===  ============================================  ========  ============================================  ====================================
 
 Open weaknesses

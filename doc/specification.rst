@@ -206,8 +206,10 @@ completion queue (``WCPL_DEPTH``, 16 entries). ``pcm_flash_queue`` holds each
 slice's flash commands in a FIFO of ``FCMD_FIFO_DEPTH`` entries until their
 fence is reached, moves them in round-robin order into the 64-entry queue in the
 two-port register file, and routes completions back to the slice named in them.
-It sends at most one command every two cycles, so that ``flash_cmd_ready`` stays
-out of the register file's read path. Each fetch or eviction moves 64 lines
+It sends at most one command every two cycles: the command register loads the
+head only while it is empty and stays empty for the cycle after each transfer,
+so ``flash_cmd_ready`` stays out of the register file's read path and of the
+register's load, also after back-pressure. Each fetch or eviction moves 64 lines
 through the back-end's own DRAM port, at most one a cycle, so the back-end
 cannot sustain more than one command in 64 cycles, and the rate costs nothing.
 

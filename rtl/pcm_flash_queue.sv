@@ -186,10 +186,12 @@ module pcm_flash_queue
   end
 
   // Read the queue ahead of the command port. A read waits until the head has
-  // moved on, which keeps flash_cmd_ready out of the register file's inputs at
-  // the cost of one command every two cycles.
+  // moved on, which keeps flash_cmd_ready out of the register file's inputs. The
+  // command register loads the head only while it is empty, and stays empty for
+  // the cycle after each transfer, so commands leave at most one every two cycles
+  // also after back-pressure.
   assign output_load  = !flash_cmd_valid || flash_cmd_ready;
-  assign consume_head = queue_head_valid && output_load;
+  assign consume_head = queue_head_valid && !flash_cmd_valid;
   assign issue_read   = (queue_count != '0) && !queue_head_valid;
 
   // Let the late read only select the new count
@@ -225,11 +227,11 @@ module pcm_flash_queue
     if (!reset_n) begin
       flash_cmd_valid <= 1'b0;
     end else if (output_load) begin
-      flash_cmd_valid <= queue_head_valid;
+      flash_cmd_valid <= queue_head_valid && !flash_cmd_valid;
     end
   end
 
-  // Gate the command register, since flash_cmd_ready arrives late
+  // Gate the command register, which loads only while empty
   pcm_clock_gate u_command_gate (
     .clk       (clk),
     .enable    (consume_head),

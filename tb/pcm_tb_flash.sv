@@ -31,6 +31,7 @@ module pcm_tb_flash
   bit       command_waiting = 0;
   bit [FLASH_BITS-1:0] command_word;
   int       reset_edges = 0;
+  bit       taken_before = 0;
 
   // Present nothing while rst_n is low, unless told to misbehave
   assign flash_cpl_valid = presented && (rst_n || misbehave);
@@ -93,6 +94,12 @@ module pcm_tb_flash
     end
     command_waiting = flash_cmd_valid && !flash_cmd_ready;
     command_word = flash_cmd_data;
+
+    // Commands leave at most one every two cycles (interface, Flash commands and completions)
+    if (flash_cmd_valid && flash_cmd_ready && taken_before) begin
+      report_error("two flash commands taken on consecutive edges");
+    end
+    taken_before = flash_cmd_valid && flash_cmd_ready;
 
     // Take a command
     if (flash_cmd_valid && flash_cmd_ready) begin
