@@ -509,9 +509,10 @@ entries would lose about 0.6% of cycles to a full queue (``design_review.rst``,
 row m2), and 16 entries remove that loss.
 
 A write holds its write buffer slot from edge 1 until the cycle after its
-command is accepted, at edge 10 or later, so writes at one a cycle need about
-ten slots. The other two absorb two cycles of east-port back-pressure before
-``cxl_req_ready`` falls.
+command is accepted, at edge 10 or later, so writes at one a cycle hold ten
+slots. The ingress computes its ready a cycle ahead without the slots freed in
+that cycle, which takes the other two, so while writes arrive at one a cycle each
+cycle of east-port back-pressure holds ``cxl_req_ready`` low for one cycle.
 
 Clocks, resets and modes
 ------------------------
