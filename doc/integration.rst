@@ -127,6 +127,9 @@ C3  keep ``hclk`` running and ``hresetn`` released for the core   the core serve
                                                                   reset
 ==  ============================================================  ==============================================
 
+``hclk`` may stop at any other time, and the core then keeps the CONTROL and
+OT_THRESHOLD that it holds.
+
 Each reset pin enters its domain through a ``pcm_reset_sync``, whose output
 falls after the second rising edge of its clock that follows the fall of the
 pin and rises after the fourth that follows its rise. Only that output drives
@@ -151,25 +154,26 @@ synchronizer stretches it to at least two cycles, and the clocks and the reset
 pins may come up in any order. Each reset may be asserted and released at any
 time after power-on. A reset of one domain alone does this:
 
-==================  ==================================================================
-reset               effect
-==================  ==================================================================
-``rst_n`` alone     The core drops every request, command and response in flight (see
-                    the specification, Core reset), empties the cache without writing
-                    dirty pages back, toggles the epoch, and initializes for about 265
-                    cycles. The AHB registers keep their values and go on answering.
-sensor domain       It has no pin of its own and is reset with every core reset.
-                    ``clk_sensor`` stops while its divider is in the core's reset, so
-                    the sensor domain's reset takes effect only on its edges after the
-                    core's release. The sensor interface ignores the sensor domain for
-                    160 cycles of ``clk`` (eight of ``clk_sensor``) after the release,
-                    and SENSOR reads 0 and ``ot_alarm`` is low until the first reading
-                    after that.
-``hresetn`` alone   CONTROL and OT_THRESHOLD return to their reset values, which the
-                    core takes over through the crossing. The core goes on serving
-                    traffic, and the epoch and the core's STALE_COUNT are unchanged.
-both, overlapping   Power-on reset. Everything is reset and the epoch is cleared.
-==================  ==================================================================
+==============================  ==================================================================
+reset                           effect
+==============================  ==================================================================
+``rst_n`` alone                 The core drops every request, command and response in flight (see
+                                the specification, Core reset), empties the cache without writing
+                                dirty pages back, toggles the epoch, and initializes for about 265
+                                cycles. The AHB registers keep their values and go on answering.
+sensor domain                   It has no pin of its own and is reset with every core reset.
+                                ``clk_sensor`` stops while its divider is in the core's reset, so
+                                the sensor domain's reset takes effect only on its edges after the
+                                core's release. The sensor interface ignores the sensor domain for
+                                160 cycles of ``clk`` (eight of ``clk_sensor``) after the release,
+                                and SENSOR reads 0 and ``ot_alarm`` is low until the first reading
+                                after that.
+``hresetn`` alone               CONTROL and OT_THRESHOLD return to their reset values, which the
+                                core takes over through the crossing. The core goes on serving
+                                traffic, and the epoch and the core's STALE_COUNT are unchanged.
+both, held together as C2 asks  Power-on reset. Everything is reset and the epoch is cleared. A
+                                shorter overlap may either clear or toggle the epoch.
+==============================  ==================================================================
 
 No port accepts a transfer while the logic behind it is in reset.
 ``cxl_req_ready``, ``dram_rd_ready`` and ``flash_cpl_ready`` fall after the

@@ -30,7 +30,8 @@ cxl_req_data     in   512          clk    write data
 cxl_req_be       in   64           clk    byte enables of a write
 cxl_cpl_valid    out  1            clk    \-
 cxl_cpl_ready    in   1            clk    \-
-cxl_cpl_write    out  1            clk    1 for a write completion
+cxl_cpl_write    out  1            clk    the request's write bit, also for a refused
+                                          request
 cxl_cpl_tag      out  16           clk    \-
 cxl_cpl_data     out  512          clk    read data, zero for a write completion
 cxl_cpl_status   out  1            clk    1 when the request was refused (CONTROL.ENABLE
@@ -220,9 +221,10 @@ SENSOR and STALE_COUNT read 0.
 
 Bits that the table does not name read zero and ignore writes. A read of CONTROL
 or OT_THRESHOLD returns the last value written, at once. A write to them reaches
-the core within 12 cycles of ``hclk``. A read of a core value returns a copy at
-most 16 cycles of ``hclk`` old, so both codes of a SENSOR read come from one
-reading. STATUS.OT_ALARM is the result of the latest comparison, whatever
+the core within 12 cycles of ``hclk``, counted from the ``hclk`` edge that ends
+the write's data phase to the ``clk`` edge at which the core's copy changes. A
+read of a core value returns a copy at most 16 cycles of ``hclk`` old, so both
+codes of a SENSOR read come from one reading. STATUS.OT_ALARM is the result of the latest comparison, whatever
 ALARM_ENABLE, and STATUS.CORE_RESET follows the core through a two-flop
 synchronizer. While CORE_RESET reads 1, OT_ALARM, SENSOR_VALID, SENSOR and
 STALE_COUNT read 0.
@@ -232,7 +234,9 @@ from the end of each core reset. A write to it reads back as zero at once and
 clears the core's counter when the crossing delivers it, so responses dropped
 before that are cleared too, and one dropped in the cycle the clear arrives is
 counted. An AHB reset alone does not clear the core's counter, although reads
-return 0 until the first round of the crossing after the reset.
+return 0 until the first round of the crossing after the reset. A clear that has
+not reached the core when ``hresetn`` is asserted is lost, and the count from
+before it reads back after the reset.
 
 Reset at the ports
 ------------------
@@ -240,8 +244,10 @@ Reset at the ports
 =======================================  =================================  ===========================================================
 port                                     during its domain's reset          afterwards
 =======================================  =================================  ===========================================================
-``cxl_req_ready``                        low                                high about 265 cycles after ``rst_n`` rises, once every
-                                                                            partition has finished initializing and CONTROL has crossed
+``cxl_req_ready``                        low                                high after the 266th rising edge of ``clk`` that follows
+                                                                            the rise of ``rst_n``, once every partition has finished
+                                                                            initializing, or later while CONTROL has not yet crossed
+                                                                            (X9)
 ``dram_rd_ready``, ``flash_cpl_ready``   low                                high together with ``cxl_req_ready``
 ``cxl_cpl_valid``                        low, and a completion offered at   completions only for requests accepted after the reset
                                          the assertion is withdrawn

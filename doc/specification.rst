@@ -13,7 +13,9 @@ Scalable Data Analysis* merges small writes in its flash registers (section IV,
 write optimization).
 
 The block is built in ASAP7 for 1.0 GHz at the SS corner (0.63 V, 100 C). It
-serves one request a cycle, which is 64 GB/s, and is signed off as three levels:
+serves one request a cycle, which is 64 GB/s, for requests spread over the four
+slices; a stream to one slice, such as the lines of one page, gets about half of
+that. It is signed off as three levels:
 the top ``pcm_top``, the tag slice ``pcm_slice`` (placed four times) and the
 miss buffer ``pcm_missbuf``. You find the external ports and registers in
 ``interface.rst``, the ports of the levels and the channels between them in
@@ -287,16 +289,17 @@ and the row in the write register to the one in stage 1. Entry allocations and
 frees are applied to the match results held in stages 2 and 3.
 
 The PLRU state of set s is bits 7k+6 to 7k of row s[8:3] of the PLRU file, with
-k = s[2:0]. Bits 63:56 of a row hold no set. Bit 0 is the root of the tree, bits
-2:1 the halves and bits 6:3 the pairs, and a bit of 1 points the victim at the
-upper subtree. A hit or an allocation turns every bit on the way's path away
-from it. The victim is the lowest invalid way if there is one, and otherwise the
-way that the tree points at, where a subtree with no way free of filling is
-skipped. The PLRU file is read in stage 1 and written, with the bit mask of its
-set, through a write register in the cycle after stage 3. Its read returns the
-old bits when the same row is written in the cycle of the read, so the write
-before that is forwarded as well. The bits that stage 3 writes for a set are
-forwarded to the victim choice of the request behind it in stage 2.
+k = s[2:0]. Bits 63:56 of a row hold no set. Bit 0 is the root of the tree, bit
+1 covers ways 0 to 3 and bit 2 ways 4 to 7, and bits 3 to 6 cover the pairs of
+ways 0-1, 2-3, 4-5 and 6-7. A bit of 1 points the victim at the upper subtree. A
+hit or an allocation turns every bit on the way's path away from it. The victim
+is the lowest invalid way if there is one, and otherwise the way that the tree
+points at, where a subtree with no way free of filling is skipped. The PLRU file
+is read in stage 1 and written, with the bit mask of its set, through a write
+register in the cycle after stage 3. Its read returns the old bits when the same
+row is written in the cycle of the read, so the write before that is forwarded
+as well. The bits that stage 3 writes for a set are forwarded to the victim
+choice of the request behind it in stage 2.
 
 After reset the slice writes zero rows into both banks in parallel, which takes
 256 cycles and clears the 64 PLRU rows in its first 64, and then raises
@@ -346,7 +349,8 @@ Installation
 
 On ``done_valid`` the slice injects an installation into stage 1, and it passes
 stages 1 to 3 like a request. In stage 3 it writes the way valid, and dirty if
-the entry's dirty bit is set, and frees the entry in the same cycle. The way
+the entry's dirty bit is set, and frees the entry in the same cycle. It leaves
+the PLRU bits unchanged. The way
 stays filling until then, so it is never chosen as a victim while its lines are
 still in the miss buffer.
 
@@ -456,7 +460,11 @@ STALE_COUNT. One bit cannot tell a response from two resets ago from a current
 one, so the DRAM controller and the flash back-end must also cancel the
 responses of every command outstanding when ``rst_n`` is asserted. The epoch
 catches a neighbour that breaks that rule across one reset, and the count shows
-it.
+it. The valid outputs fall three ``clk`` edges after ``rst_n`` falls, so after a
+reset pulse of one or two cycles the block can still issue DRAM and flash
+commands after ``rst_n`` has risen again, which D5 and F6 let the neighbours
+answer. Those answers carry the old epoch and are dropped and counted in
+STALE_COUNT too.
 
 Disabled operation
 ~~~~~~~~~~~~~~~~~~
@@ -571,11 +579,12 @@ stable. The core side takes them when the synchronized request rises, answers
 with STALE_COUNT, the sensor reading, STATUS.OT_ALARM and SENSOR_VALID, and
 acknowledges. Each synchronizer is two flops (``pcm_sync``), so one round takes
 at most 10 cycles of ``hclk``. A write to CONTROL or OT_THRESHOLD reaches the
-core within 12 cycles of ``hclk``, and a read of a core value returns a copy at
-most 16 cycles of ``hclk`` old. The core serves no request after a core reset
-until the handshake has delivered CONTROL once, so ``hclk`` must run and
-``hresetn`` must be released for the core to leave reset. STATUS.CORE_RESET is a
-synchronized copy of the core's busy state.
+core within 12 cycles of ``hclk``, counted from the ``hclk`` edge that ends the
+write's data phase to the ``clk`` edge at which the core's copy changes, and a
+read of a core value returns a copy at most 16 cycles of ``hclk`` old. The core
+serves no request after a core reset until the handshake has delivered CONTROL
+once, so ``hclk`` must run and ``hresetn`` must be released for the core to
+leave reset. STATUS.CORE_RESET is a synchronized copy of the core's busy state.
 
 Core reset
 ~~~~~~~~~~
