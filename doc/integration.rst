@@ -202,23 +202,23 @@ meets the top's (see the specification, Clock tree).
 
 The table gives the insertion delay from the block's clock port to the clock
 pins of its registers, in the functional mode. It was measured by the flat
-timing script (``make check-pcm_top-flat-timing``) on the layouts of route-9,
-with every level's parasitics from its whole sign-off run (signoff-13, run
-flat-13). The figures are late arrivals with the constraints' 5% derate.
+timing script (``make check-pcm_top-flat-timing``) on the layouts of route-10,
+with every level's parasitics from its whole sign-off run (signoff-15, run
+flat-15). The figures are late arrivals with the constraints' 5% derate.
 
 ==============  ===============================  ===========================  ===========================
 clock           registers                        SS                           FF
 ==============  ===============================  ===========================  ===========================
-``clk``         flops of the top                 557.6 to 599.7 ps            345.4 to 384.4 ps
-                                                 (mean 581.7)                 (mean 365.4)
-``clk``         flops of ``u_missbuf``           585.9 to 605.7 ps            368.6 to 380.4 ps
-                                                 (mean 594.8)                 (mean 374.8)
-``clk``         flops of ``u_slice0`` to         591.6 to 611.4 ps            361.1 to 377.2 ps
-                ``u_slice3``                     (copy means 595.8 to 603.8)
-``clk``         SRAM clock pins                  up to 701.7 ps (estimate)    up to 417.0 ps (estimate)
-``clk``         clock divider register           278.4 ps                     186.6 ps
-``hclk``        flops of the AHB registers       62.2 to 63.2 ps              36.0 to 37.4 ps
-``clk_sensor``  flops of the sensor interface    703.9 to 721.9 ps            427.9 to 446.9 ps
+``clk``         flops of the top                 573.7 to 618.8 ps            362.4 to 396.9 ps
+                                                 (mean 599.2)                 (mean 375.6)
+``clk``         flops of ``u_missbuf``           597.6 to 617.4 ps            371.4 to 386.2 ps
+                                                 (mean 608.5)                 (mean 378.9)
+``clk``         flops of ``u_slice0`` to         608.1 to 618.6 ps            379.4 to 388.3 ps
+                ``u_slice3``                     (copy means 611.5 to 614.9)
+``clk``         SRAM clock pins                  up to 716.6 ps (estimate)    up to 435.2 ps (estimate)
+``clk``         clock divider register           294.9 ps                     192.1 ps
+``hclk``        flops of the AHB registers       63.7 to 64.8 ps              36.5 to 38.1 ps
+``clk_sensor``  flops of the sensor interface    736.7 to 749.1 ps            445.3 to 458.6 ps
 budget          every flop                       insertion 500 ps,            insertion 300 ps,
                                                  skew 50 ps a level           skew 30 ps a level
 ==============  ===============================  ===========================  ===========================
@@ -228,8 +228,8 @@ the clock port. The constraints' ``at_mean_arrival`` takes as reference the
 register clock pin whose arrival lies nearest the mean, at every corner. A
 budget of 400 ps on the west edge is therefore the time outside the block
 between the neighbour's register and the block's pin, against a clock edge that
-reaches the block's registers about 582 ps after it enters ``clk`` at SS and 365
-ps at FF. For ``hclk`` that is 62 to 63 ps at SS and about 37 ps at FF. The chip
+reaches the block's registers about 599 ps after it enters ``clk`` at SS and 376
+ps at FF. For ``hclk`` that is 64 to 65 ps at SS and about 37 ps at FF. The chip
 must account for this insertion when it times paths into and out of the block.
 Its ``clk`` tree should reach the block's ``clk`` pin earlier than the
 neighbours' registers by that mean, because any difference between the two
@@ -238,10 +238,10 @@ ports from the clock port, so they contain the insertion.
 
 Inside the block, skew is judged against the specification's budget (Clock
 tree, Skew and insertion budget) over the flops of each level or partition
-copy. From the table: the top's flops spread 42.1 ps at SS, within the 50 ps
-budget, and 39.0 ps at FF, over the 30 ps budget; the miss buffer's 19.8 and
-11.8 ps; the slices' copies together 19.8 and 16.1 ps. The levels' mean
-``clk`` arrivals lie within 22.1 ps of each other at SS. SRAM clock pins are
+copy. From the table: the top's flops spread 45.1 ps at SS, within the 50 ps
+budget, and 34.5 ps at FF, over the 30 ps budget; the miss buffer's 19.8 and
+14.8 ps; the slices' copies together 10.5 and 8.9 ps. The levels' mean
+``clk`` arrivals lie within 15.9 ps of each other at SS. SRAM clock pins are
 left out of the skew, because each hangs behind its own clock gate and is timed
 with that lag, and so is the divider's register, whose early clock is part of
 ``clk_sensor``'s insertion. The SRAM figure rests on the typical-only SRAM views
@@ -298,10 +298,10 @@ mode            clock            delay outside, in and out       driver         
 
 The minimum delay outside is 0, and the uncertainty and variation are those of
 the top. Every partition port is registered inside the partition. Flat timing
-across the levels holds the shares together: on route-9, with the parasitics of
-signoff-13, ``make check-pcm_top-flat-timing`` gave setup +42 ps and hold +32
-ps at SS, and setup +214 ps and hold +12 ps at FF, in the functional mode
-(run flat-13). These rest on the typical-only SRAM views and are estimates.
+across the levels holds the shares together: on route-10, with the parasitics of
+signoff-15, ``make check-pcm_top-flat-timing`` gave setup +65 ps and hold +27
+ps at SS, and setup +215 ps and hold +10 ps at FF, in the functional mode
+(run flat-15). These rest on the typical-only SRAM views and are estimates.
 
 Sensor
 ------
@@ -402,20 +402,20 @@ IR drop
 ~~~~~~~
 
 A partition's grid hangs from the top's, so their drops add. The
-specification's IR drop section shares the limits out as follows. The top's
-figures are those of signoff-13 on route-9, with the bump sites as described
+specification's IR drop section shares the limits out as follows. The
+figures are those of signoff-15 on route-10, with the bump sites as described
 above.
 
 =================  ===============  ==============================================  ==================
 level and rail     limit            measured                                        run
 =================  ===============  ==============================================  ==================
-top, ``VDD``       2.5% (17.5 mV)   1.50%                                           signoff-13
-top, ``VSS``       2.5% (17.5 mV)   1.53%                                           signoff-13
-each partition     0.5% (3.5 mV)    0.34% slice, 0.28% miss buffer                  signoff-13
-core rails summed  3% (21 mV)       1.83% at most (``VDD`` or ``VSS`` through a     ``make
-                                    slice)                                          check-targets`` on
-                                                                                    signoff-13
-sensor rails       2% (14 mV)       0.31%                                           signoff-13
+top, ``VDD``       2.5% (17.5 mV)   1.49%                                           signoff-15
+top, ``VSS``       2.5% (17.5 mV)   1.53%                                           signoff-15
+each partition     0.5% (3.5 mV)    0.38% slice, 0.34% miss buffer                  signoff-15
+core rails summed  3% (21 mV)       1.88% at most (``VDD`` through a slice)         ``make
+                                                                                    check-targets`` on
+                                                                                    signoff-15
+sensor rails       2% (14 mV)       0.31%                                           signoff-15
 =================  ===============  ==============================================  ==================
 
 The sensor's 2% at 1.5 mA leaves 9.3 ohm for each of the two paths from bump to
@@ -432,9 +432,9 @@ each copy placed as in the top's layout.
 =================  ===============================  ========================================
 level              drc and lvs                      run
 =================  ===============================  ========================================
-``pcm_slice``      pass                             signoff-13 and release-2 on route-9, whole runs
-``pcm_missbuf``    pass                             signoff-13 and release-2 on route-9, whole runs
-``pcm_top``        pass, drc 3 of 3 and lvs 7 of 7  signoff-13 and release-2 on route-9, whole runs
+``pcm_slice``      pass                             signoff-15 on route-10, whole run
+``pcm_missbuf``    pass                             signoff-15 on route-10, whole run
+``pcm_top``        pass, drc 3 of 3 and lvs 7 of 7  signoff-15 on route-10, whole run
                    items
 =================  ===============================  ========================================
 
@@ -570,22 +570,25 @@ These items stand open in ``signoff/pending``, under the keys given:
 ========================  ==========================================================================
 key                       item
 ========================  ==========================================================================
-``targets-cells``         The final layouts of stitch-1 hold 153,133 cells, taps and fill excluded
+``targets-cells``         The final layouts of route-10 hold 152,553 cells, taps and fill excluded
                           (173,881 in route-9), against the requirement's estimate of about
-                          116,000. Synthesis gives 116,735. The top's setup repair (12,900) and
-                          hold cells (5,000 at the top, 3,300 in the miss buffer) add most of
+                          116,000. Synthesis gives 116,664. The top's setup repair (12,800) and
+                          hold cells (4,700 at the top, 3,300 in the miss buffer) add most of
                           the rest.
 ``mutant-survivors``      Six mutants survive the testbench (slice 109, miss buffer 7, top 18, 94,
                           97 and 103). None changes a port where the interface gives it a meaning
                           or a bound.
-``targets-clock-trees``   ``clk`` reaches the flops after up to 611 ps at SS on route-9 (flat-13)
-                          against the specification's 500 ps, and 384 ps at FF against 300 ps.
+``targets-clock-trees``   ``clk`` reaches the flops after up to 619 ps at SS on route-10 (flat-15)
+                          against the specification's 500 ps, and 397 ps at FF against 300 ps.
 ========================  ==========================================================================
 
+The layouts of route-10, which ``make final-LEVEL`` builds at this commit, pass
+the whole sign-off at every level (signoff-15) but have had no release run.
 Release 1.0 is commit ``b76b9d2``, the layouts of route-9: every level passes
 ``signoff run --release`` from a clean checkout at that commit (release-2),
-with every figure that signoff-13 recorded repeated, and ``make handoff``
-there builds the views described above. Use that commit for integration. The
-flow of later commits builds the layouts of stitch-1, whose partitions pass
-their whole runs (signoff-14) and whose top has not had its whole sign-off
-run, so they are not released.
+and ``make handoff`` there builds the views described above. Its top holds
+two port faults that route-10 repairs (design review, rows L2 and L3): on a
+segment where ``hready`` is the block's own ``hreadyout``, a power-up state
+of the AHB slave can hold ``hreadyout`` low through the reset and perform a
+write that no master started; and after back-pressure on
+``flash_cmd_ready`` two flash commands can leave on consecutive edges.

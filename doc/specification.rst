@@ -110,32 +110,34 @@ rebuilt logic of slew and setup repair. ``make cell-classes`` sorts the cells
 of each level by the names that the flow gives the instances it adds, and
 counts any cell of no known class as such. The table gives its figures for
 the layouts of run route-9, whose scan chains were cut in strips by location,
-and of run stitch-1, whose chains take one clock root's flops after another
-(see Hold buffers), both from the same synthesis. The synthesized row counts
+and of run route-10, whose chains take one clock root's flops after another
+(see Hold buffers). The partitions of both come from the same synthesis; the
+top of route-10 comes from the RTL with the AHB slave's and the flash
+queue's repairs (design review, rows L2 and L3). The synthesized row counts
 the kit's cells of the synthesized netlist, without macros, and the kept row
 those of them still in the final layout.
 
 =========================  =======  ========  =======  ========  =======  ========
 class                      slice              miss buffer        top
 -------------------------  -----------------  -----------------  -----------------
-\                          route-9  stitch-1  route-9  stitch-1  route-9  stitch-1
+\                          route-9  route-10  route-9  route-10  route-9  route-10
 =========================  =======  ========  =======  ========  =======  ========
-synthesized                15,675   15,675    15,954   15,954    38,055   38,055
-placed                     16,679   16,733    17,652   17,883    56,495   56,645
-synthesized, kept          15,413   15,316    15,692   15,844    37,897   37,893
-port buffers               81       82        638      638       665      661
+synthesized                15,675   15,675    15,954   15,954    38,055   37,969
+placed                     16,679   16,733    17,652   17,883    56,495   56,628
+synthesized, kept          15,413   15,316    15,692   15,844    37,897   37,857
+port buffers               81       82        638      638       665      663
 scan enable tree           341      341       683      683       1,365    1,365
-clock tree                 86       86        296      308       894      1,004
+clock tree                 86       86        296      308       894      919
 clock balance              0        0         0        0         19       20
-hold cells                 921      850       5,695    3,323     23,847   5,044
-repeaters                  2        3         5        13        1,542    1,543
-setup repair               881      1,017     1,110    1,038     12,531   12,874
+hold cells                 921      850       5,695    3,323     23,847   4,684
+repeaters                  2        3         5        13        1,542    1,492
+setup repair               881      1,017     1,110    1,038     12,531   12,824
 tie cells                  8        8         1        1         69       69
-**final**                  17,733   17,703    24,120   21,848    78,829   60,473
+**final**                  17,733   17,703    24,120   21,848    78,829   59,893
 =========================  =======  ========  =======  ========  =======  ========
 
-The whole design holds 4 x 17,703 + 21,848 + 60,473 = 153,133 cells in
-stitch-1, against 173,881 in route-9 and the 116,000 planned. The top's
+The whole design holds 4 x 17,703 + 21,848 + 59,893 = 152,553 cells in
+route-10, against 173,881 in route-9 and the 116,000 planned. The top's
 setup repair at placement is now the largest addition, followed by the hold
 cells at the registers behind the input ports.
 
@@ -816,7 +818,7 @@ a Hilbert curve, so that a chain changes root only where one root's flops
 end. The top's ``clk`` flops lie under 30 roots and the miss buffer's under
 85, while a slice's flops share one. The table gives the final hold cells by
 the pins that their chains end on, as ``make cell-classes`` traces them,
-before (route-9) and after (stitch-1) this order:
+before (route-9) and after (route-10) this order:
 
 ===========  =============  =============  ==============  =============  =============
 level        SRAM inputs    scan inputs    register data   other pins     total
@@ -824,7 +826,7 @@ level        SRAM inputs    scan inputs    register data   other pins     total
 ===========  =============  =============  ==============  =============  =============
 slice        257 / 216      69 / 74        160 / 163       435 / 397      921 / 850
 miss buffer  932 / 1,253    3,505 / 196    1,190 / 1,602   68 / 272       5,695 / 3,323
-top          86 / 81        18,668 / 723   3,527 / 3,170   1,566 / 1,070  23,847 / 5,044
+top          86 / 98        18,668 / 468   3,527 / 2,183   1,566 / 1,935  23,847 / 4,684
 ===========  =============  =============  ==============  =============  =============
 
 The estimate for the SRAM inputs holds within 25% (1,253 cells in the miss
@@ -1185,24 +1187,24 @@ read latency                           5 cycles at most       2 cycles          
 throughput                             64 GB/s at least       64.00 GB/s                            ``test=workload``
 cells, slice, synthesized              21,000                 15,682                                ``make synth-pcm_slice``
 cells, miss buffer, synthesized        18,000                 15,960                                ``make synth-pcm_missbuf``
-cells, top, synthesized                14,000                 38,047                                ``make synth-pcm_top``
-cells, total, synthesized              116,000                116,735                               the three above
+cells, top, synthesized                14,000                 37,976                                ``make synth-pcm_top``
+cells, total, synthesized              116,000                116,664                               the three above
 ``MSHR_ENTRIES``                       nearest 116,000 cells  18                                    synthesis sweep of both partitions
-setup slack at SS, slice               0 ps                   +5.1 ps before repair                 ``make synth-pcm_slice``
+setup slack at SS, slice               0 ps                   +10.6 ps before repair                ``make synth-pcm_slice``
 setup slack at SS, miss buffer         0 ps                   -7.8 ps before repair                 ``make synth-pcm_missbuf``
-setup slack at SS, top                 0 ps                   +27.2 ps before repair                ``make synth-pcm_top``
-SLVT share of cells                    35% at most            3.2%, 1.1% and 0.6%                   synthesis of slice, miss buffer
+setup slack at SS, top                 0 ps                   +15.7 ps before repair                ``make synth-pcm_top``
+SLVT share of cells                    35% at most            2.9%, 1.1% and 0.4%                   synthesis of slice, miss buffer
                                                                                                     and top
 utilization at the start of placement  53%                    52.9% slice, 52.9% miss buffer        ``make floorplan-LEVEL``
 cells, placed                          \-                     16,670 slice, 17,650 miss buffer      ``make place-LEVEL``
 setup slack at SS, placed              0 ps                   +53.0 ps slice, +51.1 ps miss buffer  ``make place-LEVEL``
 cells, routed with hold repair         \-                     17,724 slice, 24,118 miss buffer      ``make final-LEVEL`` (hold-4)
-setup slack at SS, routed              0 ps                   +107.3 ps slice, +86.8 ps miss        signoff-13 (route-9)
-                                                              buffer, +46.9 ps top
+setup slack at SS, routed              0 ps                   +91.6 ps slice, +67.3 ps miss         signoff-15 (route-10)
+                                                              buffer, +74.3 ps top
 die                                    2:1                    580.64 x 290.32 um, fixed at freeze   ``flow/settings.tcl``
-static IR, top                         2.5%                   1.50% VDD, 1.53% VSS                  signoff-13, route-9
-static IR, each partition              0.5%                   0.34% slice, 0.28% miss buffer        signoff-13, route-9
-static IR, core rails summed           3%                     1.83% through a slice                 ``make check-targets``, signoff-13
-static IR, sensor rail                 2%                     0.31%                                 signoff-13
+static IR, top                         2.5%                   1.49% VDD, 1.53% VSS                  signoff-15, route-10
+static IR, each partition              0.5%                   0.38% slice, 0.34% miss buffer        signoff-15, route-10
+static IR, core rails summed           3%                     1.88% through a slice                 ``make check-targets``, signoff-15
+static IR, sensor rail                 2%                     0.31%                                 signoff-15
 SRAM power, highest                    3 mW                   1.333 mW (PLRU file), estimate        ``make check-targets``
 =====================================  =====================  ====================================  ==================================

@@ -111,3 +111,10 @@ release-2,pcm_slice,signoff,107.3,n/a,13.0,n/a,0,7062.4,release 1.0: make signof
 release-2,pcm_missbuf,signoff,86.8,n/a,12.0,n/a,0,10921.9,release 1.0 from the same checkout; SIGNOFF PASS (29 passed; record 18 of 18) in 49 min; drop 0.28%
 release-2,pcm_top,signoff,46.9,n/a,12.4,n/a,0,87498.6,release 1.0 from the same checkout; SIGNOFF PASS (32 passed; record 19 of 19; levels 2 of 2; faults 5 of 5) in 4 h 16 min; drop VDD 1.50% VSS 1.53% sensor 0.31%; power 77.2 mW; 38 hand-off views built at b76b9d2
 flat-14,pcm_top,flat,42.0,0.0,12.0,n/a,n/a,n/a,make signoff's own checks on release-2 at b76b9d2: flat timing PASS func SS setup +42 ps hold +32 ps; FF hold +12 ps; clock offsets 22 ps SS and 9 ps FF; scan shift PASS at every level; four-state PASS; check-targets FAIL on cells (173,881) and clock trees (clk 611 ps SS, 384 ps FF, 39 ps over the top's flops at FF), the rest pass
+route-10,pcm_slice,final,73.1,0.0,13.1,n/a,0,n/a,built at fb6256c from an empty cache; same stages and figures as stitch-1 (17,694 cells in the flow's count); GDS a1387dcf...
+route-10,pcm_missbuf,final,57.2,0.0,12.8,n/a,0,n/a,built at fb6256c from an empty cache; same stages and figures as stitch-1 (21,846 cells); GDS a2f14c43...
+route-10,pcm_top,final,58.0,0.0,12.7,n/a,0,n/a,the top's RTL with the AHB slave's reset repair (d2c6e34) and the flash command spacing (50a2cbc) on the flow of stitch-1: 59,822 cells (59,893 by make cell-classes; hold cells 4,684; setup repair 12,824); global route -158.6 ps before repair; 0 router violations; whole design 152,553 cells; a second clone with an empty cache gave the same GDS (1bc69f23...)
+signoff-15,pcm_slice,signoff,91.6,n/a,13.0,n/a,0,7054.6,make signoff SIGNOFF_FLAGS=--record at fb6256c on route-10; SIGNOFF PASS (28 passed) in 19 min; figures equal to signoff-14; drop VDD 0.38% VSS 0.25%
+signoff-15,pcm_missbuf,signoff,67.3,n/a,12.7,n/a,0,10809.3,make signoff SIGNOFF_FLAGS=--record at fb6256c on route-10; SIGNOFF PASS (28 passed) in 20 min; figures equal to signoff-14; drop VDD 0.25% VSS 0.34%
+signoff-15,pcm_top,signoff,74.3,n/a,5.7,n/a,0,86422.2,make signoff SIGNOFF_FLAGS=--record at fb6256c on route-10; SIGNOFF PASS (31 passed; levels 2 of 2; faults 5 of 5 with ahb_pending_through_reset) in 1 h 54 min beside the partitions; setup at SS flash_cpl_valid to u_flash_queue.cpl_write; hold at FF dram_rd_data[104] to u_read_return.port_data[104]; drop VDD 1.49% VSS 1.53% sensor 0.31%; power 77.0 mW at TT
+flat-15,pcm_top,flat,65.0,0.0,10.0,n/a,n/a,n/a,make signoff's own checks on signoff-15 at fb6256c: flat timing PASS func SS setup +65 ps hold +27 ps; FF hold +10 ps; clock offsets 16 ps SS and 9 ps FF; scan shift PASS at every level (74 chains, 39,506 flops at the top); four-state PASS (0 unknowns over 2,563 clk and 639 hclk cycles); check-targets FAIL on cells (152,553) and clock trees (clk 619 ps SS, 397 ps FF, 34 ps over the top's flops at FF), the rest pass (core drop summed 1.88%)

@@ -35,16 +35,16 @@ pcm_top,bench_cycles,3268
 pcm_top,bench_hit_latency_cycles,9
 pcm_top,bench_read_latency_cycles,2
 pcm_top,bench_throughput_gbps,64
-pcm_top,cell_area_um2,11854.9
+pcm_top,cell_area_um2,10778.5
 pcm_top,core_area_um2,164778
 pcm_top,die_area_um2,168571
 pcm_top,excepted_endpoints,368
 pcm_top,exceptions,21
-pcm_top,hold_slack_ns,0.012449
+pcm_top,hold_slack_ns,0.005744
 pcm_top,max_delays_ns,5
 pcm_top,period_ns,1
-pcm_top,power_mw,77.1689
-pcm_top,setup_slack_ns,0.046892
-pcm_top,synth_cells,38055
-pcm_top,timed_endpoints,79675
-pcm_top,wire_length_um,1.38951e+06
+pcm_top,power_mw,77.0117
+pcm_top,setup_slack_ns,0.074337
+pcm_top,synth_cells,37969
+pcm_top,timed_endpoints,79679
+pcm_top,wire_length_um,1.42557e+06

@@ -13,40 +13,43 @@ ASAP7 for 1.0 GHz at the SS corner as three levels: `pcm_top`, `pcm_slice`
 
 ![Routed top level](doc/layout.png)
 
-**Status: release 1.0 is commit `b76b9d2` (the layouts of route-9), SIGNOFF PASS at every level under `signoff run --release` from a clean checkout (run release-2). Two of the specification's own targets stay missed: cells and clock insertion. The top of this commit's flow (stitch-1) is not yet signed off.**
+**Status: the layouts of this commit's flow (route-10) pass the whole sign-off at every level, SIGNOFF PASS for `pcm_slice`, `pcm_missbuf` and `pcm_top` from `make signoff SIGNOFF_FLAGS=--record` at `fb6256c` (run signoff-15). Release 1.0 is commit `b76b9d2` (route-9), which still holds the two port faults repaired since (design review, rows L2 and L3); no release run has been made on route-10. Two of the specification's own targets stay missed: cells and clock insertion.**
 The RTL was frozen at commit `a342397`, and the die outline is fixed at
-580.64 x 290.32 um (derived in `doc/specification.rst`, Die). One RTL change
-followed, with a design review as its reason: the top now has 34 `clk` scan
-chains (74 scan ports in all), so that every `clk` chain of the block holds 527
-to 560 flops (`a122443`). The flow lets hold repair alone use the kit's
-hold-delay cells, as the specification asks (`fac1690`).
+580.64 x 290.32 um (derived in `doc/specification.rst`, Die). Three RTL
+changes followed, each with a review or a failing test as its reason: the
+top has 34 `clk` scan chains (74 scan ports in all), so that every `clk`
+chain of the block holds 527 to 560 flops (`a122443`, review row L1); the AHB
+slave drops an address phase that it never loaded while its reset is
+asserted, so that a power-up value can neither hold `hreadyout` low through
+the reset on a segment where `hready` is the block's own `hreadyout` nor be
+performed after it (`d2c6e34`, row L2); and flash commands stay two cycles
+apart also after back-pressure (`50a2cbc`, row L3). The flow lets hold repair
+alone use the kit's hold-delay cells, as the specification asks (`fac1690`),
+and stitches each scan chain one clock gate's flops after another
+(`5cdd9c0`), because a scan link between two gates' trees took a hold cell.
+
+Route-10 is the top synthesized and laid out again on the repaired RTL with
+that flow; the partitions' stages were unchanged and rebuilt to the layouts
+of stitch-1. A second clone with an empty cache built the same three GDS
+(`runs/2026-12-22-ahb-reset-and-flash-spacing.rst`). The whole sign-off,
+with the three levels side by side, passed 28 checks for the slice, 28 for
+the miss buffer and 31 for the top (its levels check and five planted
+faults among them) in 1 h 54 min for the top, and recorded its figures in
+`runs/signoff.csv`. The own checks on that run pass, targets apart: scan
+shift of every chain, the four-state run and flat timing at SS and FF in
+both modes (flat-15). The target script fails on the two pending targets,
+cells and clock insertion, so `make signoff` exits 1 there.
 
 Release 1.0: `make signoff SIGNOFF_FLAGS=--release` from a clean checkout at
-`b76b9d2`, on the layouts of route-9, gave SIGNOFF PASS for `pcm_slice` (29
-checks passed), `pcm_missbuf` (29) and `pcm_top` (32, its levels check and
-five planted faults among them), each with its record check passing: every
-figure came out as `make signoff SIGNOFF_FLAGS=--record` had written it in
-signoff-13 at `b880f5f`, the commit before (run release-2, 4 h 16 min for the top;
-`runs/2026-12-22-release-1.0.rst`). The own checks on that run pass, targets
-apart: scan shift of every chain, the four-state run and flat timing at SS and
-FF in both modes. The target script fails on the two pending targets, cells and
-clock insertion, so `make signoff` exits 1 there. `make handoff` at the same
-commit builds the 38 hand-off views from those layouts.
+`b76b9d2`, on the layouts of route-9, gave SIGNOFF PASS at every level with
+every recorded figure repeated (run release-2,
+`runs/2026-12-22-release-1.0.rst`), and `make handoff` there builds the 38
+hand-off views. Its top holds the AHB slave's power-up fault and the flash
+command spacing fault that route-10 repairs.
 
-Since then the flow stitches each scan chain one clock gate's flops after
-another (`5cdd9c0`), because a scan link between two gates' trees took a hold
-cell: on the same synthesis (run stitch-1) the design falls from 173,881 to
-153,133 cells, the top from 78,829 to 60,473. The partitions of stitch-1 pass
-their whole sign-off (signoff-14: setup +91.6 ps slice, +67.3 ps miss buffer);
-the top of stitch-1 has flow and own-check figures and a partial sign-off
-run only (setup +48.1 ps and hold +14.2 ps in the flow; +43.8 ps and +13.9 ps
-in the functional mode of the partial run timing-1), so this commit's layouts
-are not signed off at the top. `runs/signoff.csv` holds
-signoff-14's partition figures and signoff-13's top figures.
-
-Figures below come from release 1.0 (release-2 at `b76b9d2`, each equal to
-signoff-13's) and the own checks on it, unless a row names another run; the
-testbench figures from the RTL and cases of this commit.
+Figures below come from signoff-15 at `fb6256c` and the own checks on it
+(flat-15), unless a row names another run; the testbench figures from the RTL
+and cases of this commit.
 
 For chip integration, `doc/integration.rst` gives the neighbours' contracts,
 the port and clock budgets, the bump sites, the physical checks and the
@@ -57,24 +60,24 @@ tools without the sign-off command's helper.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock at SS, 0.63 V, 100 C | 1.0 GHz | setup slack +107.3 ps slice, +86.8 ps miss buffer, +46.9 ps top | release-2 |
-| hold | 0 ps or more | +13.0 ps slice, +12.0 ps miss buffer, +12.4 ps top | release-2 |
+| clock at SS, 0.63 V, 100 C | 1.0 GHz | setup slack +91.6 ps slice, +67.3 ps miss buffer, +74.3 ps top | signoff-15 |
+| hold | 0 ps or more | +13.0 ps slice, +12.7 ps miss buffer, +5.7 ps top (at FF, input port `dram_rd_data[104]`) | signoff-15 |
 | hit latency | 10 cycles at most | 9 cycles | testbench `+test=latency` |
 | read latency | 5 cycles at most | 2 cycles | testbench `+test=latency` |
 | throughput | 64 GB/s | 64.00 GB/s | testbench `+test=workload` |
-| cells | about 116,000 | 116,735 synthesized; 173,881 in the final layouts of route-9, 153,133 in those of stitch-1 (the top's setup repair, hold cells, scan enable trees, port buffers, clock trees; specification, Cells added by the layout) | `make synth-LEVEL`, `make check-targets` on release-2, `make cell-classes` on route-9 and stitch-1 |
+| cells | about 116,000 | 116,664 synthesized; 152,553 in the final layouts of route-10, 173,881 in those of route-9 (the top's setup repair, hold cells, scan enable trees, port buffers, clock trees; specification, Cells added by the layout) | `make synth-LEVEL`, `make check-targets` on signoff-15, `make cell-classes` on route-9 and route-10 |
 | SRAM macros | 35 | 35 | `make check-targets` |
 | partition utilization at placement | 53% | 52.9% slice, 52.9% miss buffer | `make check-targets` |
 | outline | 2:1 | 580.64 x 290.32 um, fixed at freeze | `doc/specification.rst` |
-| SLVT share | 35% at most | 1.7% slice, 0.3% miss buffer, 2.1% top | `make check-targets` on release-2 |
-| static IR drop, partitions | 0.5% each | 0.34% slice, 0.28% miss buffer | release-2 |
-| static IR drop, top | 2.5% each core rail | 1.50% `VDD`, 1.53% `VSS` | release-2 |
-| static IR drop, core rails summed, and sensor rail | 3%, 2% | 1.83% at most; sensor rails 0.31% | `make check-targets` on release-2 |
-| SRAM power | 3 mW each | 1.333 mW worst (the slice's PLRU file) (estimate: typical-only SRAM views) | `make check-targets` on release-2 |
-| clock insertion and skew | 500 ps and 50 ps at SS, 300 ps and 30 ps at FF | `clk` reaches a flop after up to 611 ps at SS and 384 ps at FF, and spreads 39 ps over the top's flops at FF (fails); 42 ps over them at SS | `make check-targets` on flat-14 |
-| scan shift | every chain, `clk` chains within 10% of each other | 74 chains at the top, 6 in the slice, 14 in the miss buffer, every `clk` chain 527 to 560 flops, shift in exactly their length through the final netlists | `make check-LEVEL-scan-shift` on release-2 |
-| no unknown control output after reset | none | 0 over 2,571 `clk` and 641 `hclk` cycles | `make check-pcm_top-four-state` on release-2 |
-| flat timing across the levels | met, levels' clocks within 50 ps | setup +42 ps (SS), hold +12 ps (FF), clock offset 22 ps at SS and 9 ps at FF | flat-14 |
+| SLVT share | 35% at most | 2.7% slice, 0.7% miss buffer, 2.3% top | `make check-targets` on signoff-15 |
+| static IR drop, partitions | 0.5% each | 0.38% slice, 0.34% miss buffer | signoff-15 |
+| static IR drop, top | 2.5% each core rail | 1.49% `VDD`, 1.53% `VSS` | signoff-15 |
+| static IR drop, core rails summed, and sensor rail | 3%, 2% | 1.88% at most; sensor rails 0.31% | `make check-targets` on signoff-15 |
+| SRAM power | 3 mW each | 1.333 mW worst (the slice's PLRU file) (estimate: typical-only SRAM views) | `make check-targets` on signoff-15 |
+| clock insertion and skew | 500 ps and 50 ps at SS, 300 ps and 30 ps at FF | `clk` reaches a flop after up to 619 ps at SS and 397 ps at FF, and spreads 34 ps over the top's flops at FF (fails); 45 ps over them at SS | `make check-targets` on flat-15 |
+| scan shift | every chain, `clk` chains within 10% of each other | 74 chains at the top, 6 in the slice, 14 in the miss buffer, every `clk` chain 527 to 560 flops, shift in exactly their length through the final netlists | `make check-LEVEL-scan-shift` on signoff-15 |
+| no unknown control output after reset | none | 0 over 2,563 `clk` and 639 `hclk` cycles | `make check-pcm_top-four-state` on signoff-15 |
+| flat timing across the levels | met, levels' clocks within 50 ps | setup +65 ps (SS), hold +10 ps (FF), clock offset 16 ps at SS and 9 ps at FF | flat-15 |
 
 Run names are those of `runs/runs.csv`, whose records in `runs/` give the
 causes, fixes and report lines; `runs/signoff.csv` holds the figures that the
@@ -99,10 +102,16 @@ Closed:
   balanced across the levels, placement, clock trees balanced between the
   levels, routing, hold repair with the hold-delay cells, the top's repair
   stage and GDS of every level, with the partitions' GDS merged into the top's
-- release 1.0 at `b76b9d2`: `make signoff SIGNOFF_FLAGS=--release` from a
-  clean checkout, SIGNOFF PASS at all three levels with every recorded figure
-  repeated (release-2), after the whole sign-off with `--record` from a clean
-  checkout at `b880f5f` (signoff-13); the hand-off views built at that commit
+- the AHB slave's state at power-up and the flash command spacing after
+  back-pressure (review rows L2 and L3), each with a test that fails on the
+  RTL before its repair (`make check-pcm_top-ahb-power-up`, run by CI, and
+  the bench's flash port rule with the case
+  `flash_commands_after_back_pressure`)
+- the whole sign-off of route-10, this commit's layouts, with `--record` at
+  `fb6256c`: SIGNOFF PASS at all three levels (signoff-15)
+- release 1.0 at `b76b9d2` (route-9): `make signoff SIGNOFF_FLAGS=--release`
+  from a clean checkout, SIGNOFF PASS at all three levels with every recorded
+  figure repeated (release-2); the hand-off views built at that commit
 - the four-state simulation, the scan shift of every chain of every level,
   flat timing across the levels, and the cells of every level by class
   (`make cell-classes`)
@@ -114,14 +123,16 @@ Closed:
 
 Open:
 
-- the top's whole sign-off on stitch-1, this commit's layouts, with
-  `--record`, and a release after it
-- the final total of 153,133 cells in stitch-1 (173,881 in route-9) against
+- a release run on route-10 (`make signoff SIGNOFF_FLAGS=--release` from a
+  clean checkout), without which route-10 is not released
+- the final total of 152,553 cells in route-10 (173,881 in route-9) against
   the requirement's estimate of about 116,000 (`targets-cells`)
 - the clock insertion over the specification's budget (`targets-clock-trees`;
   three attempts at a shorter top tree are in `runs/2026-12-21-top-clock-tree.rst`,
   and a fourth, copies of the large clock gates, with a trace of the latest
-  branch in `runs/2026-12-22-clock-gate-copies.rst`)
+  branch in `runs/2026-12-22-clock-gate-copies.rst`; its script,
+  `scripts/clock_gate_copies.tcl`, stands outside the flow and runs on the
+  placed top of stitch-1 at `3adf347`)
 - six surviving mutants, none of which changes a port where the interface
   gives it a meaning or a bound (`mutant-survivors`)
 
