@@ -37,8 +37,8 @@ se-1,pcm_slice,signoff,137.4,n/a,12.7,n/a,n/a,7102.5,slack and electrical only; 
 se-1,pcm_missbuf,signoff,90.3,n/a,11.3,n/a,n/a,11081.2,slack and electrical only; pass after output port buffers (before: scan_out[5:7] driven by flops)
 se-1,pcm_top,signoff,21.1,n/a,-258.7,n/a,n/a,88368.0,slack electrical and crossings on route-3; FAIL: hold divider to scan SI; scan_mode slew 0.381 ns; one unlisted crossing to scan_out[62]
 gatesim-1,pcm_missbuf,signoff,n/a,n/a,n/a,n/a,n/a,n/a,bench and gatesim only after 9dfe475 and 688dacc; gatesim 24 of 24 pass (before: 0 of 24)
-signoff-2,pcm_slice,signoff,88.2,n/a,12.4,n/a,0,7103.9,whole run with --record after 9dfe475 and 688dacc; every check passes, record failed only on its stale pending row (since removed)
-signoff-2,pcm_missbuf,signoff,90.3,n/a,11.3,n/a,0,11081.2,whole run with --record after 9dfe475 and 688dacc; every check passes, record failed only on its stale pending row (since removed)
+signoff-2,pcm_slice,signoff,88.2,n/a,12.4,n/a,0,7103.9,"whole run with --record after 9dfe475 and 688dacc; every check passes, record failed only on its stale pending row (since removed)"
+signoff-2,pcm_missbuf,signoff,90.3,n/a,11.3,n/a,0,11081.2,"whole run with --record after 9dfe475 and 688dacc; every check passes, record failed only on its stale pending row (since removed)"
 eco-1,pcm_top,final,17.4,0.0,10.5,0,0,n/a,repair stage on route-3 at 442d54a: hold split on the divider's scan link and six scan_mode repeaters; 83867 cells
 signoff-3,pcm_slice,signoff,88.2,n/a,12.4,n/a,0,n/a,whole run on the layouts of 9d52628 before the slice's RTL change; SIGNOFF PASS
 signoff-3,pcm_missbuf,signoff,90.3,n/a,11.3,n/a,0,n/a,whole run started before the slice's RTL change landed in the tree mid-run; FAIL: bench coverage gatesim on the case plru_behind_hit; void
@@ -83,11 +83,11 @@ hold-4-signoff,pcm_missbuf,signoff,86.8,n/a,12.0,n/a,n/a,10921.8,whole run on ho
 route-8,pcm_top,final,13.7,0.0,12.9,0,0,88874.8,at b1f381d: the first and last bump rows pulled in to 8 um from the edges so that every pad lies inside the outline; grid and layout as route-7 (same slacks and 83530 cells)
 route-9,pcm_slice,final,98.2,0.0,13.2,0,0,7062.0,built at eeb6af0 (layout inputs as at 6691833) with the hold-delay cells and the 74 scan ports (package rebuilt every level); same placement and figures as hold-4; 17724 cells
 route-9,pcm_missbuf,final,70.7,0.0,13.0,0,0,10921.8,built at eeb6af0; same placement and figures as hold-4; 24118 cells
-route-9,pcm_top,final,52.1,0.0,12.9,0,0,n/a,built at eeb6af0: 34 clk scan chains and hold-delay cells; global route setup -119.0 ps and hold -18.7 ps before repair; 0 router and antenna violations; 78758 cells (23847 hold cells, 18668 of them on scan links)
-flat-9,pcm_top,flat,46.0,0.0,12.0,n/a,n/a,n/a,make check-pcm_top-flat-timing FLAT_SOURCE=final on route-9 (the flow's own extraction at every level, an estimate): func SS setup +46 ps and hold +32 ps; FF hold +13 ps; scan_shift FF hold +12 ps; worst SS path flash_cpl_valid to u_flash_queue.cpl_entry[1]
-faults-2,all,signoff,n/a,n/a,n/a,n/a,n/a,n/a,--only faults on route-9's build at 6691833: top 4 of 4 (259 s; the release-only entry not run), slice 1 of 1 (85 s), miss buffer 1 of 1 (13 s)
-signoff-12,pcm_slice,signoff,107.3,n/a,13.0,n/a,0,7062.0,whole run with --record at b019851 on route-9 (hold-delay cells; same placement as route-4); SIGNOFF PASS (28 passed, faults 1 of 1); drop VDD 0.34% VSS 0.29%
-signoff-12,pcm_missbuf,signoff,86.8,n/a,12.0,n/a,0,10921.8,whole run with --record at b019851 on route-9 (hold-delay cells; same placement as route-4); SIGNOFF PASS (28 passed, faults 1 of 1); drop VDD 0.26% VSS 0.28%
+route-9,pcm_top,final,52.1,0.0,12.9,0,0,n/a,"built at eeb6af0: 34 clk scan chains and hold-delay cells; global route setup -119.0 ps and hold -18.7 ps before repair; 0 router and antenna violations; 78758 cells (23847 hold cells, 18668 of them on scan links)"
+flat-9,pcm_top,flat,46.0,0.0,12.0,n/a,n/a,n/a,"make check-pcm_top-flat-timing FLAT_SOURCE=final on route-9 (the flow's own extraction at every level, an estimate): func SS setup +46 ps and hold +32 ps; FF hold +13 ps; scan_shift FF hold +12 ps; worst SS path flash_cpl_valid to u_flash_queue.cpl_entry[1]"
+faults-2,all,signoff,n/a,n/a,n/a,n/a,n/a,n/a,"--only faults on route-9's build at 6691833: top 4 of 4 (259 s; the release-only entry not run), slice 1 of 1 (85 s), miss buffer 1 of 1 (13 s)"
+signoff-12,pcm_slice,signoff,107.3,n/a,13.0,n/a,0,7062.0,"whole run with --record at b019851 on route-9 (hold-delay cells; same placement as route-4); SIGNOFF PASS (28 passed, faults 1 of 1); drop VDD 0.34% VSS 0.29%"
+signoff-12,pcm_missbuf,signoff,86.8,n/a,12.0,n/a,0,10921.8,"whole run with --record at b019851 on route-9 (hold-delay cells; same placement as route-4); SIGNOFF PASS (28 passed, faults 1 of 1); drop VDD 0.26% VSS 0.28%"
 signoff-11,pcm_top,signoff,10.4,n/a,11.9,n/a,0,88874.8,whole run with --record at b1f381d on route-8 (edge bump rows inside the outline) in 4 h 16 min; SIGNOFF FAIL with 27 passed: ir fails only on the stale pending row pcm_top:ir:drop/VSS (drops VDD 1.39% VSS 1.33% sensor 0.31%) and levels because the partitions' GDS had been streamed again after signoff-10; routing lvs drc slack electrical macros power pass
 flat-11,pcm_top,flat,2.0,0.0,12.0,n/a,n/a,n/a,make check-pcm_top-flat-timing on signoff-11 with signoff-10's partitions: PASS func SS setup +2 ps hold +32 ps; FF hold +12 ps; clock offsets 22 ps SS and 8 ps FF
 resolve-1,all,final,n/a,n/a,n/a,n/a,n/a,n/a,make handoff at 17458f3 on route-9: each mode's SDC resolved on the final layout (flow/resolve_sdc.tcl) gives the same worst setup and hold at SS as the original (top func +52.65/+33.07 ps); a resolved file with a 990 ps clock fails the comparison
@@ -96,25 +96,25 @@ signoff-13,pcm_missbuf,signoff,86.8,n/a,12.0,n/a,0,10921.9,make signoff SIGNOFF_
 signoff-13,pcm_top,signoff,46.9,n/a,12.4,n/a,0,87498.6,make signoff SIGNOFF_FLAGS=--record from a clean checkout at b880f5f on route-9; SIGNOFF PASS (31 passed; levels 2 of 2; faults 4 of 4) in 4 h 6 min beside the partitions; drop VDD 1.50% VSS 1.53% sensor 0.31%; power 77.2 mW at TT
 release-1,pcm_slice,signoff,107.3,n/a,13.0,n/a,0,7062.4,signoff run --release at b880f5f on route-9 after signoff-13's record; SIGNOFF PASS (29 passed; record 18 of 18) in 47 min
 release-1,pcm_missbuf,signoff,86.8,n/a,12.0,n/a,0,10921.9,signoff run --release at b880f5f on route-9 after signoff-13's record; SIGNOFF PASS (29 passed; record 18 of 18) in 51 min
-flat-13,pcm_top,flat,42.0,0.0,12.0,n/a,n/a,n/a,make signoff's own checks on signoff-13 at b880f5f: flat timing PASS func SS setup +42 ps hold +32 ps; FF hold +12 ps; clock offsets 22 ps SS and 9 ps FF; scan shift PASS at every level; four-state PASS; check-targets FAIL on cells (173,881) and clock trees (clk 611 ps SS, 384 ps FF, 39 ps over the top's flops at FF), the rest pass (core drop summed 1.83%)
-stitch-1,pcm_slice,final,73.1,0.0,13.1,n/a,0,n/a,scan chains ordered by clock root along a Hilbert curve (5cdd9c0) on route-9's synthesis: 17,694 cells (flow count; 17,703 by make cell-classes) against 17,724; hold cells 850 against 921; scan shift PASS
-stitch-1,pcm_missbuf,final,57.2,0.0,12.8,n/a,0,n/a,scan chains ordered by clock root (85 roots): 21,846 cells (21,848 by make cell-classes) against 24,118; hold cells 3,323 against 5,695 (196 on scan inputs against 3,505); scan shift PASS
-stitch-1,pcm_top,final,48.1,0.0,14.2,n/a,0,n/a,scan chains ordered by clock root (30 clk roots): 60,402 cells (60,473 by make cell-classes) against 78,758; hold cells 5,044 against 23,847 (723 on scan inputs against 18,668); scan shift PASS; flat timing with the flow's extraction (estimate) func SS +38 ps FF hold +13 ps; clk insertion 578 ps SS 357 ps FF (estimate); whole design 153,133 cells
-signoff-14,pcm_slice,signoff,91.6,n/a,13.0,n/a,0,7054.6,whole run with --record on stitch-1, from a clone whose flow, RTL and constraints equal 5cdd9c0; SIGNOFF PASS (28 passed) in 39 min; drop 0.38%
-signoff-14,pcm_missbuf,signoff,67.3,n/a,12.7,n/a,0,10809.3,whole run with --record on stitch-1, from the same clone; SIGNOFF PASS (28 passed) in 42 min; drop 0.34%
-timing-1,pcm_top,signoff,43.8,n/a,13.9,n/a,n/a,n/a,partial run (--only slack,parasitics) on stitch-1's top from the clone of signoff-14, stopped after the functional mode at SS and FF: setup +43.8 ps (flash_cmd_ready to u_flash_queue.queue_head_valid), hold +13.9 ps (scan link in u_write_buffer.g_group[1]); no check judged, scan shift mode not timed
-cts-4a,pcm_top,clock_tree,-32.6,-154.3,9.6,n/a,n/a,10591.3,trial on stitch-1's placed top (scripts/clock_gate_copies.tcl with 144 registers a gate; -max_skew 30): 26 gates split into 128; builder latency 268.3 to 580.4 ps; mean arrival at the top's flops 594.7 ps against the stock tree's 583.4 ps (placement parasitics, estimate); not kept
+flat-13,pcm_top,flat,42.0,0.0,12.0,n/a,n/a,n/a,"make signoff's own checks on signoff-13 at b880f5f: flat timing PASS func SS setup +42 ps hold +32 ps; FF hold +12 ps; clock offsets 22 ps SS and 9 ps FF; scan shift PASS at every level; four-state PASS; check-targets FAIL on cells (173,881) and clock trees (clk 611 ps SS, 384 ps FF, 39 ps over the top's flops at FF), the rest pass (core drop summed 1.83%)"
+stitch-1,pcm_slice,final,73.1,0.0,13.1,n/a,0,n/a,"scan chains ordered by clock root along a Hilbert curve (5cdd9c0) on route-9's synthesis: 17,694 cells (flow count; 17,703 by make cell-classes) against 17,724; hold cells 850 against 921; scan shift PASS"
+stitch-1,pcm_missbuf,final,57.2,0.0,12.8,n/a,0,n/a,"scan chains ordered by clock root (85 roots): 21,846 cells (21,848 by make cell-classes) against 24,118; hold cells 3,323 against 5,695 (196 on scan inputs against 3,505); scan shift PASS"
+stitch-1,pcm_top,final,48.1,0.0,14.2,n/a,0,n/a,"scan chains ordered by clock root (30 clk roots): 60,402 cells (60,473 by make cell-classes) against 78,758; hold cells 5,044 against 23,847 (723 on scan inputs against 18,668); scan shift PASS; flat timing with the flow's extraction (estimate) func SS +38 ps FF hold +13 ps; clk insertion 578 ps SS 357 ps FF (estimate); whole design 153,133 cells"
+signoff-14,pcm_slice,signoff,91.6,n/a,13.0,n/a,0,7054.6,"whole run with --record on stitch-1, from a clone whose flow, RTL and constraints equal 5cdd9c0; SIGNOFF PASS (28 passed) in 39 min; drop 0.38%"
+signoff-14,pcm_missbuf,signoff,67.3,n/a,12.7,n/a,0,10809.3,"whole run with --record on stitch-1, from the same clone; SIGNOFF PASS (28 passed) in 42 min; drop 0.34%"
+timing-1,pcm_top,signoff,43.8,n/a,13.9,n/a,n/a,n/a,"partial run (--only slack,parasitics) on stitch-1's top from the clone of signoff-14, stopped after the functional mode at SS and FF: setup +43.8 ps (flash_cmd_ready to u_flash_queue.queue_head_valid), hold +13.9 ps (scan link in u_write_buffer.g_group[1]); no check judged, scan shift mode not timed"
+cts-4a,pcm_top,clock_tree,-32.6,-154.3,9.6,n/a,n/a,10591.3,"trial on stitch-1's placed top (scripts/clock_gate_copies.tcl with 144 registers a gate; -max_skew 30): 26 gates split into 128; builder latency 268.3 to 580.4 ps; mean arrival at the top's flops 594.7 ps against the stock tree's 583.4 ps (placement parasitics, estimate); not kept"
 cts-4b,pcm_top,clock_tree,5.3,0.0,10.2,n/a,n/a,10482.9,trial on stitch-1's placed top with -max_skew 30 -no_timing: builder latency 257.9 to 598.1 ps; mean at the top's flops 613.1 ps; not kept
 cts-4c,pcm_top,clock_tree,-60.4,-289.5,10.0,n/a,n/a,10570.7,trial with gate copies and -no_timing: builder latency 297.2 to 634.7 ps; mean at the top's flops 654.4 ps; not kept
 cts-4d,pcm_top,clock_tree,14.1,0.0,10.0,n/a,n/a,10435.9,trial with -max_skew 400 -no_timing: the tree is still balanced; builder latency 259.4 to 568.8 ps; mean at the top's flops 566.4 ps; not kept
 release-2,pcm_slice,signoff,107.3,n/a,13.0,n/a,0,7062.4,release 1.0: make signoff SIGNOFF_FLAGS=--release from a clean checkout at b76b9d2 on route-9; SIGNOFF PASS (29 passed; record 18 of 18) in 46 min; drop 0.34%
 release-2,pcm_missbuf,signoff,86.8,n/a,12.0,n/a,0,10921.9,release 1.0 from the same checkout; SIGNOFF PASS (29 passed; record 18 of 18) in 49 min; drop 0.28%
 release-2,pcm_top,signoff,46.9,n/a,12.4,n/a,0,87498.6,release 1.0 from the same checkout; SIGNOFF PASS (32 passed; record 19 of 19; levels 2 of 2; faults 5 of 5) in 4 h 16 min; drop VDD 1.50% VSS 1.53% sensor 0.31%; power 77.2 mW; 38 hand-off views built at b76b9d2
-flat-14,pcm_top,flat,42.0,0.0,12.0,n/a,n/a,n/a,make signoff's own checks on release-2 at b76b9d2: flat timing PASS func SS setup +42 ps hold +32 ps; FF hold +12 ps; clock offsets 22 ps SS and 9 ps FF; scan shift PASS at every level; four-state PASS; check-targets FAIL on cells (173,881) and clock trees (clk 611 ps SS, 384 ps FF, 39 ps over the top's flops at FF), the rest pass
-route-10,pcm_slice,final,73.1,0.0,13.1,n/a,0,n/a,built at fb6256c from an empty cache; same stages and figures as stitch-1 (17,694 cells in the flow's count); GDS a1387dcf...
-route-10,pcm_missbuf,final,57.2,0.0,12.8,n/a,0,n/a,built at fb6256c from an empty cache; same stages and figures as stitch-1 (21,846 cells); GDS a2f14c43...
-route-10,pcm_top,final,58.0,0.0,12.7,n/a,0,n/a,the top's RTL with the AHB slave's reset repair (d2c6e34) and the flash command spacing (50a2cbc) on the flow of stitch-1: 59,822 cells (59,893 by make cell-classes; hold cells 4,684; setup repair 12,824); global route -158.6 ps before repair; 0 router violations; whole design 152,553 cells; a second clone with an empty cache gave the same GDS (1bc69f23...)
+flat-14,pcm_top,flat,42.0,0.0,12.0,n/a,n/a,n/a,"make signoff's own checks on release-2 at b76b9d2: flat timing PASS func SS setup +42 ps hold +32 ps; FF hold +12 ps; clock offsets 22 ps SS and 9 ps FF; scan shift PASS at every level; four-state PASS; check-targets FAIL on cells (173,881) and clock trees (clk 611 ps SS, 384 ps FF, 39 ps over the top's flops at FF), the rest pass"
+route-10,pcm_slice,final,73.1,0.0,13.1,n/a,0,n/a,"built at fb6256c from an empty cache; same stages and figures as stitch-1 (17,694 cells in the flow's count); GDS a1387dcf..."
+route-10,pcm_missbuf,final,57.2,0.0,12.8,n/a,0,n/a,"built at fb6256c from an empty cache; same stages and figures as stitch-1 (21,846 cells); GDS a2f14c43..."
+route-10,pcm_top,final,58.0,0.0,12.7,n/a,0,n/a,"the top's RTL with the AHB slave's reset repair (d2c6e34) and the flash command spacing (50a2cbc) on the flow of stitch-1: 59,822 cells (59,893 by make cell-classes; hold cells 4,684; setup repair 12,824); global route -158.6 ps before repair; 0 router violations; whole design 152,553 cells; a second clone with an empty cache gave the same GDS (1bc69f23...)"
 signoff-15,pcm_slice,signoff,91.6,n/a,13.0,n/a,0,7054.6,make signoff SIGNOFF_FLAGS=--record at fb6256c on route-10; SIGNOFF PASS (28 passed) in 19 min; figures equal to signoff-14; drop VDD 0.38% VSS 0.25%
 signoff-15,pcm_missbuf,signoff,67.3,n/a,12.7,n/a,0,10809.3,make signoff SIGNOFF_FLAGS=--record at fb6256c on route-10; SIGNOFF PASS (28 passed) in 20 min; figures equal to signoff-14; drop VDD 0.25% VSS 0.34%
 signoff-15,pcm_top,signoff,74.3,n/a,5.7,n/a,0,86422.2,make signoff SIGNOFF_FLAGS=--record at fb6256c on route-10; SIGNOFF PASS (31 passed; levels 2 of 2; faults 5 of 5 with ahb_pending_through_reset) in 1 h 54 min beside the partitions; setup at SS flash_cpl_valid to u_flash_queue.cpl_write; hold at FF dram_rd_data[104] to u_read_return.port_data[104]; drop VDD 1.49% VSS 1.53% sensor 0.31%; power 77.0 mW at TT
-flat-15,pcm_top,flat,65.0,0.0,10.0,n/a,n/a,n/a,make signoff's own checks on signoff-15 at fb6256c: flat timing PASS func SS setup +65 ps hold +27 ps; FF hold +10 ps; clock offsets 16 ps SS and 9 ps FF; scan shift PASS at every level (74 chains, 39,506 flops at the top); four-state PASS (0 unknowns over 2,563 clk and 639 hclk cycles); check-targets FAIL on cells (152,553) and clock trees (clk 619 ps SS, 397 ps FF, 34 ps over the top's flops at FF), the rest pass (core drop summed 1.88%)
+flat-15,pcm_top,flat,65.0,0.0,10.0,n/a,n/a,n/a,"make signoff's own checks on signoff-15 at fb6256c: flat timing PASS func SS setup +65 ps hold +27 ps; FF hold +10 ps; clock offsets 16 ps SS and 9 ps FF; scan shift PASS at every level (74 chains, 39,506 flops at the top); four-state PASS (0 unknowns over 2,563 clk and 639 hclk cycles); check-targets FAIL on cells (152,553) and clock trees (clk 619 ps SS, 397 ps FF, 34 ps over the top's flops at FF), the rest pass (core drop summed 1.88%)"
