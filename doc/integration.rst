@@ -582,13 +582,13 @@ key                       item
                           against the specification's 500 ps, and 397 ps at FF against 300 ps.
 ========================  ==========================================================================
 
-The layouts of route-10, which ``make final-LEVEL`` builds at this commit, pass
-the whole sign-off at every level (signoff-15) but have had no release run.
-Release 1.0 is commit ``b76b9d2``, the layouts of route-9: every level passes
-``signoff run --release`` from a clean checkout at that commit (release-2),
-and ``make handoff`` there builds the views described above. Its top holds
-two port faults that route-10 repairs (design review, rows L2 and L3): on a
-segment where ``hready`` is the block's own ``hreadyout``, a power-up state
-of the AHB slave can hold ``hreadyout`` low through the reset and perform a
-write that no master started; and after back-pressure on
+Release 1.1 is commit ``3cbe57a``, the layouts of route-10, which ``make
+final-LEVEL`` builds at this commit: every level passes ``signoff run
+--release`` from a clean checkout at that commit (release-3), and ``make
+handoff`` there builds the views described above. Release 1.0 (``b76b9d2``,
+route-9) holds two port faults that route-10 repairs (design review, rows L2
+and L3): on a segment where ``hready`` is the block's own ``hreadyout``, a
+power-up state of the AHB slave can hold ``hreadyout`` low through the reset
+and perform a write that no master started; and after back-pressure on
 ``flash_cmd_ready`` two flash commands can leave on consecutive edges.
+Integrate release 1.1.

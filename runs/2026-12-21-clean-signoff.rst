@@ -78,7 +78,7 @@ targets                         FAIL      cells 173,881 (pending); clock trees: 
                                           core drop summed 1.83%, sensor 0.31%
 ==============================  ========  ==============================================
 
-``make signoff`` therefore exits 1, on the two targets that stand in
+``make signoff`` therefore fails, on the two targets that stand in
 ``signoff/pending``. With the sign-off parasitics the top's ``clk``
 insertion reads 611 ps at SS, against 592 ps with the flow's extraction
 (flat-9), and the skew at FF 39 ps against 35.

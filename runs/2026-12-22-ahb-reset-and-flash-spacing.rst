@@ -191,7 +191,7 @@ Own checks (flat-15), from the same ``make signoff``:
   partitions, sensor placement and ring, channels, SRAM power 1.333 mW at
   most (estimate), core drop summed 1.88% at most, sensor drop 0.31%.
 
-So ``make signoff`` exits 1 on the target script, as it did on route-9.
+So ``make signoff`` fails on the target script, as it did on route-9.
 
 The clock insertion moved little with the new top (619 against 611 ps at SS
 on route-9, the top's flops' spread at FF 34 against 39 ps);
@@ -201,4 +201,5 @@ Not run
 -------
 
 No release run (``--release``) on route-10, and no ``make handoff`` at this
-commit.
+commit; both followed at ``3cbe57a`` (release-3,
+``runs/2026-12-23-release-1.1.rst``).

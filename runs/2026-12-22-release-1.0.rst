@@ -108,7 +108,7 @@ targets                         FAIL      cells 173,881 (pending); clock trees: 
                                           1.333 mW at most (estimate), SLVT 1.7%
 ==============================  ========  ==============================================
 
-``make signoff`` therefore exits 1, on the two targets that stand in
+``make signoff`` therefore fails, on the two targets that stand in
 ``signoff/pending``, as it did for signoff-13.
 
 What the release runs refused

@@ -118,3 +118,7 @@ signoff-15,pcm_slice,signoff,91.6,n/a,13.0,n/a,0,7054.6,make signoff SIGNOFF_FLA
 signoff-15,pcm_missbuf,signoff,67.3,n/a,12.7,n/a,0,10809.3,make signoff SIGNOFF_FLAGS=--record at fb6256c on route-10; SIGNOFF PASS (28 passed) in 20 min; figures equal to signoff-14; drop VDD 0.25% VSS 0.34%
 signoff-15,pcm_top,signoff,74.3,n/a,5.7,n/a,0,86422.2,make signoff SIGNOFF_FLAGS=--record at fb6256c on route-10; SIGNOFF PASS (31 passed; levels 2 of 2; faults 5 of 5 with ahb_pending_through_reset) in 1 h 54 min beside the partitions; setup at SS flash_cpl_valid to u_flash_queue.cpl_write; hold at FF dram_rd_data[104] to u_read_return.port_data[104]; drop VDD 1.49% VSS 1.53% sensor 0.31%; power 77.0 mW at TT
 flat-15,pcm_top,flat,65.0,0.0,10.0,n/a,n/a,n/a,"make signoff's own checks on signoff-15 at fb6256c: flat timing PASS func SS setup +65 ps hold +27 ps; FF hold +10 ps; clock offsets 16 ps SS and 9 ps FF; scan shift PASS at every level (74 chains, 39,506 flops at the top); four-state PASS (0 unknowns over 2,563 clk and 639 hclk cycles); check-targets FAIL on cells (152,553) and clock trees (clk 619 ps SS, 397 ps FF, 34 ps over the top's flops at FF), the rest pass (core drop summed 1.88%)"
+release-3,pcm_slice,signoff,91.6,n/a,13.0,n/a,0,7054.6,make signoff SIGNOFF_FLAGS=--release from a clean checkout at 3cbe57a (release 1.1) with an empty cache; every stage rebuilt to the GDS of signoff-15 (a1387dcf...); SIGNOFF PASS (29 passed; record 18 of 18) in 31 min; drop VDD 0.38% VSS 0.25%
+release-3,pcm_missbuf,signoff,67.3,n/a,12.7,n/a,0,10809.3,make signoff SIGNOFF_FLAGS=--release from a clean checkout at 3cbe57a (release 1.1); GDS a2f14c43...; SIGNOFF PASS (29 passed; record 18 of 18) in 34 min; drop VDD 0.25% VSS 0.34%
+release-3,pcm_top,signoff,74.3,n/a,5.7,n/a,0,86422.2,make signoff SIGNOFF_FLAGS=--release from a clean checkout at 3cbe57a (release 1.1); GDS 1bc69f23...; SIGNOFF PASS (32 passed; record 19 of 19; levels 2 of 2; faults 6 of 6 with the release-only chains_crossed_at_slice; rebuilt sensor views equal) in 3 h 46 min beside the partitions; drop VDD 1.49% VSS 1.53% sensor 0.31%; power 77.0 mW at TT; make handoff at 3cbe57a built 38 views with the resolved SDC's slacks equal (top func +75.27/+30.32 ps at SS)
+flat-16,pcm_top,flat,65.0,0.0,10.0,n/a,n/a,n/a,"make signoff's own checks on release-3 at 3cbe57a: flat timing PASS func SS setup +65 ps hold +27 ps; FF hold +10 ps; clock offsets 16 ps SS and 9 ps FF; scan shift PASS at every level (74 chains, 39,506 flops at the top); four-state PASS (0 unknowns over 2,563 clk and 639 hclk cycles); check-targets FAIL on cells (152,553) and clock trees (clk 619 ps SS, 397 ps FF, 34 ps over the top's flops at FF), the rest pass"

@@ -13,7 +13,7 @@ ASAP7 for 1.0 GHz at the SS corner as three levels: `pcm_top`, `pcm_slice`
 
 ![Routed top level](doc/layout.png)
 
-**Status: the layouts of this commit's flow (route-10) pass the whole sign-off at every level, SIGNOFF PASS for `pcm_slice`, `pcm_missbuf` and `pcm_top` from `make signoff SIGNOFF_FLAGS=--record` at `fb6256c` (run signoff-15). Release 1.0 is commit `b76b9d2` (route-9), which still holds the two port faults repaired since (design review, rows L2 and L3); no release run has been made on route-10. Two of the specification's own targets stay missed: cells and clock insertion.**
+**Status: release 1.1 is commit `3cbe57a`, the layouts of route-10: `make signoff SIGNOFF_FLAGS=--release` from a clean checkout there gave SIGNOFF PASS for `pcm_slice`, `pcm_missbuf` and `pcm_top`, with every figure recorded by signoff-15 repeated (run release-3). Two of the specification's own targets stay missed: cells and clock insertion.**
 The RTL was frozen at commit `a342397`, and the die outline is fixed at
 580.64 x 290.32 um (derived in `doc/specification.rst`, Die). Three RTL
 changes followed, each with a review or a failing test as its reason: the
@@ -31,25 +31,28 @@ and stitches each scan chain one clock gate's flops after another
 Route-10 is the top synthesized and laid out again on the repaired RTL with
 that flow; the partitions' stages were unchanged and rebuilt to the layouts
 of stitch-1. A second clone with an empty cache built the same three GDS
-(`runs/2026-12-22-ahb-reset-and-flash-spacing.rst`). The whole sign-off,
-with the three levels side by side, passed 28 checks for the slice, 28 for
+(`runs/2026-12-22-ahb-reset-and-flash-spacing.rst`). The whole sign-off
+with `--record` at `fb6256c` (signoff-15), the three levels side by side,
+passed 28 checks for the slice, 28 for
 the miss buffer and 31 for the top (its levels check and five planted
 faults among them) in 1 h 54 min for the top, and recorded its figures in
 `runs/signoff.csv`. The own checks on that run pass, targets apart: scan
 shift of every chain, the four-state run and flat timing at SS and FF in
 both modes (flat-15). The target script fails on the two pending targets,
-cells and clock insertion, so `make signoff` exits 1 there.
+cells and clock insertion, so `make signoff` fails there (make exits 2).
 
-Release 1.0: `make signoff SIGNOFF_FLAGS=--release` from a clean checkout at
-`b76b9d2`, on the layouts of route-9, gave SIGNOFF PASS at every level with
-every recorded figure repeated (run release-2,
-`runs/2026-12-22-release-1.0.rst`), and `make handoff` there builds the 38
-hand-off views. Its top holds the AHB slave's power-up fault and the flash
-command spacing fault that route-10 repairs.
+Release 1.1: `make signoff SIGNOFF_FLAGS=--release` from a clean checkout at
+`3cbe57a`, which built route-10 from an empty cache to the three GDS that
+signoff-15 judged, gave SIGNOFF PASS at every level with every recorded figure repeated (run
+release-3, `runs/2026-12-23-release-1.1.rst`), and `make handoff` there
+builds the 38 hand-off views. Release 1.0 (`b76b9d2`, route-9, release-2)
+holds the AHB slave's power-up fault and the flash command spacing fault
+that route-10 repairs; integrate release 1.1.
 
 Figures below come from signoff-15 at `fb6256c` and the own checks on it
-(flat-15), unless a row names another run; the testbench figures from the RTL
-and cases of this commit.
+(flat-15), which release-3 and flat-16 at `3cbe57a` repeated, unless a row
+names another run; the testbench figures from the RTL and cases of this
+commit.
 
 For chip integration, `doc/integration.rst` gives the neighbours' contracts,
 the port and clock budgets, the bump sites, the physical checks and the
@@ -109,9 +112,10 @@ Closed:
   `flash_commands_after_back_pressure`)
 - the whole sign-off of route-10, this commit's layouts, with `--record` at
   `fb6256c`: SIGNOFF PASS at all three levels (signoff-15)
-- release 1.0 at `b76b9d2` (route-9): `make signoff SIGNOFF_FLAGS=--release`
+- release 1.1 at `3cbe57a` (route-10): `make signoff SIGNOFF_FLAGS=--release`
   from a clean checkout, SIGNOFF PASS at all three levels with every recorded
-  figure repeated (release-2); the hand-off views built at that commit
+  figure repeated (release-3); the hand-off views built at that commit
+  (release 1.0 at `b76b9d2`, route-9, release-2, holds faults L2 and L3)
 - the four-state simulation, the scan shift of every chain of every level,
   flat timing across the levels, and the cells of every level by class
   (`make cell-classes`)
@@ -123,8 +127,6 @@ Closed:
 
 Open:
 
-- a release run on route-10 (`make signoff SIGNOFF_FLAGS=--release` from a
-  clean checkout), without which route-10 is not released
 - the final total of 152,553 cells in route-10 (173,881 in route-9) against
   the requirement's estimate of about 116,000 (`targets-cells`)
 - the clock insertion over the specification's budget (`targets-clock-trees`;
