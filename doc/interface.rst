@@ -234,9 +234,9 @@ from the end of each core reset. A write to it reads back as zero at once and
 clears the core's counter when the crossing delivers it, so responses dropped
 before that are cleared too, and one dropped in the cycle the clear arrives is
 counted. An AHB reset alone does not clear the core's counter, although reads
-return 0 until the first round of the crossing after the reset. A clear that has
-not reached the core when ``hresetn`` is asserted is lost, and the count from
-before it reads back after the reset.
+return 0 until the first round of the crossing after the reset. A clear that is
+still crossing when ``hresetn`` is asserted may be lost, and the count from
+before it then reads back after the reset.
 
 Reset at the ports
 ------------------
